@@ -8,11 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 follow the rails, M5 and M6 carry the straps, and the M6 straps
-# are the partition's supply pins.
+# are the partition's supply pins. The rails reach M5 through three via
+# levels of 12 to 17 ohm a cut, which set most of the drop: at a 5.4 um M5
+# pitch the log dropped 0.57% on VDD and 0.60% on VSS, so the M5 straps
+# stand every 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

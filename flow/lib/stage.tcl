@@ -76,8 +76,32 @@ proc snap_to_site {x} {
   return [expr {round($x / 0.054) * 0.054}]
 }
 
-# Lower left corner in um, orientation and a halo on every side.
+# The kit memories put their M4 pin centres 0.012 um above a multiple of
+# 0.048 um from their origin, where make_tracks puts the M4 tracks. A memory
+# whose origin is off that 0.048 um grid has every pin half a track off, and
+# the detailed router then finds no path to some of them (DRT-0255).
+set m4_pitch 0.048
+
+# The nearest M4-track origin to y that keeps a macro of this height inside
+# the core.
+proc snap_to_m4 {y height} {
+  global m4_pitch
+  set core [[ord::get_db_block] getCoreArea]
+  set low [ord::dbu_to_microns [$core yMin]]
+  set high [ord::dbu_to_microns [$core yMax]]
+  set snapped [expr {round($y / $m4_pitch) * $m4_pitch}]
+  if {$snapped < $low - 1e-6} { set snapped [expr {$snapped + $m4_pitch}] }
+  if {$snapped + $height > $high + 1e-6} { set snapped [expr {$snapped - $m4_pitch}] }
+  return [format %.3f $snapped]
+}
+
+# Lower left corner in um, orientation and a halo on every side. A kit
+# memory's corner moves to the M4 grid.
 proc place_block {inst x y orientation halo} {
+  set master [$inst getMaster]
+  if {[string match fake* [$master getName]]} {
+    set y [snap_to_m4 $y [ord::dbu_to_microns [$master getHeight]]]
+  }
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
@@ -104,6 +128,9 @@ proc check_macros {} {
       lappend errors "$name leaves the core"
     }
     if {[$box xMin] % $step || [$box yMin] % $step} { lappend errors "$name is off the manufacturing grid" }
+    if {[string match fake* [[$inst getMaster] getName]] && [$box yMin] % [ord::microns_to_dbu $::m4_pitch]} {
+      lappend errors "$name is off the M4 track grid"
+    }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
           [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
