@@ -19,7 +19,8 @@ module reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin, since these two flops are not on a chain.
-  assign rst_n = test_mode ? arst_n : stage2;
+  // Scan takes the reset straight from the pin, since these two flops are not on a chain. The pin also gates the
+  // output, so a reset held low from the start acts at once even though no falling edge reaches the stages.
+  assign rst_n = test_mode ? arst_n : (arst_n & stage2);
 
 endmodule

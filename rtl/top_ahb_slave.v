@@ -57,7 +57,8 @@ module top_ahb_slave (
 
   // TRANSFER STATE
   // In reset the slave still answers a transfer, with ERROR, because the bus leaves reset two hclk edges
-  // before the synchronized reset does. A new request rises only after the previous acknowledge reads low.
+  // before the synchronized reset does. It finishes an ERROR only while the bus waits on the first cycle,
+  // so a stale state cannot hold the response. A new request rises only after the previous acknowledge reads low.
   always @(posedge hclk) begin
     if (!hrst_n) begin
       request_q <= 1'b0;
@@ -68,7 +69,7 @@ module top_ahb_slave (
       end else begin
         state <= IDLE;
         hreadyout_q <= 1'b1;
-        hresp_q <= hresp_q & (state == ERROR);
+        hresp_q <= hresp_q & (state == ERROR) & ~ahb_hready;
       end
     end else begin
       case (state)
