@@ -36,7 +36,18 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay",
+      "+test=command",
+      "+test=full",
+      "+test=axi_error",
+      "+test=ahb",
+      "+test=reset_clk",
+      "+test=reset_bridge",
+      "+test=filter",
+      "+test=sensor",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

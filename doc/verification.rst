@@ -27,7 +27,8 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
    * - ``+test=workload``
      - Sustained traffic on all four links after a replay has emptied the
        trackers, and a window with new pages always waiting and the slave always
-       ready. Prints both throughput figures and gives the activity for power.
+       ready. Fails below 4.0 records or 0.5 entries per cycle, and gives the
+       activity for power.
      - DR-8
    * - ``+test=replay``
      - Replay and cancel by page and by ASID, commands against live traffic, a
@@ -36,11 +37,14 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
      - R2-2
    * - ``+test=command``
      - The second record on a page swept across the command's arrival, a record
-       held at D by a fifth page, timestamps past 16 bits.
+       held at D by a fifth page, timestamps past 16 bits, and a merge waiting in
+       the pipeline across a queue-full hold.
      - DR-1
    * - ``+test=full``
-     - A fifth page in one set, a full tracker, queue, staging and fault buffer,
-       20 and 40-cycle responses with a slow driver, pointer wrap.
+     - A fifth page in one set, merges into every way of a set replayed by
+       page, one unit with 130 stalled requests, a full tracker, queue, staging
+       and fault buffer, 20 and 40-cycle responses with a slow driver, pointer
+       wrap, FB_SIZE of 0 and 1.
      - DR-2, R2-3
    * - ``+test=axi_error``
      - Ready patterns, SLVERR and DECERR with later writes outstanding, EXOKAY,

@@ -45,6 +45,8 @@ package pfu_runs_pkg;
   localparam int CLEAR_MAX     = 9;      // ENABLE cleared to VALID low
   localparam int IRQ_LATENCY   = 8;      // INT_STATUS to irq, 3 hclk cycles and the edge
   localparam int STAGING_DEPTH = 64;
+  localparam real RECORDS_MIN  = 4.0;    // records per cycle, all four links offering
+  localparam real ENTRIES_MIN  = 0.5;    // W beats per cycle, slave always ready
 
   typedef enum int {DRIVER_COLLECT, DRIVER_REPLAY, DRIVER_CANCEL, DRIVER_DISCARD} driver_mode_t;
 
@@ -656,6 +658,8 @@ package pfu_runs_pkg;
       $display("[%0t] tracker occupancy at window end: %0d %0d %0d %0d", $realtime, occupancy_end[0], occupancy_end[1],
                occupancy_end[2], occupancy_end[3]);
       $display("FIGURE records_per_cycle %0.3f", records_figure);
+      if (records_figure < RECORDS_MIN)
+        report($sformatf("%0.3f records per cycle, the specification asks for %0.1f", records_figure, RECORDS_MIN));
       wait_accepted();
       checkpoint("records window");
       driver_command(0, 1, make_key(16'h0003, 0));
@@ -685,6 +689,8 @@ package pfu_runs_pkg;
       $display("[%0t] entries window: %0d beats in %0d cycles, %0d pages still waiting at its end", $realtime,
                entry_window_count, ENTRY_WINDOW, backlog_end);
       $display("FIGURE entries_per_cycle %0.3f", entries_figure);
+      if (entries_figure < ENTRIES_MIN)
+        report($sformatf("%0.3f entries per cycle, the specification asks for %0.1f", entries_figure, ENTRIES_MIN));
       checkpoint("entries window");
       final_cleanup();
     endtask
@@ -1001,6 +1007,30 @@ package pfu_runs_pkg;
       end
       checkpoint("held for the queue");
 
+      // MERGE ACROSS A QUEUE HOLD
+      // With AXI held, slice 0 gets a new page every other record, and each new page faults again three records
+      // later. Whichever new page takes the queue's last slot, the record behind it holds at D while that second
+      // fault waits at M, whose table read missed the page, so only the history two ahead can merge it.
+      begin
+        bit [60:0] pages [$];
+        quiesce();
+        set_axi(0, 0, 1, 4);
+        clear_use();
+        for (int i = 0; i < 110; i++) begin
+          pages.push_back(spread_key(16'h0016, 0, 1, 2));
+          send(0, fault(0, pages[i]));
+          if (i > 0)
+            send(0, fault(0, pages[i - 1]));
+        end
+        cwait(400);
+        if (fault_ready_now[0] || link_queue[0].size() == 0)
+          report("slice 0 kept accepting with staging and its queue full");
+        set_axi(100, 100, 1, 4);
+        wait_accepted(20000, 1);
+        checkpoint("merge across a queue hold");
+        driver_command(1, 1, make_key(16'h0016, 0));
+      end
+
       // RE-LOOKUP OF TWO NEW PAGES (PL-2)
       // Unit 0 sends R and P, two new pages of one slice set, and unit 1 sends R again, a cycle apart, around a
       // replay of R. Records that the command finds in flight are looked up again back to back after it and open
@@ -1122,6 +1152,46 @@ package pfu_runs_pkg;
         driver_command(0, 1, make_key(16'h0026, 0));
       end
 
+      // MERGES INTO EVERY WAY, REPLAYED BY PAGE
+      // The same four pages fill one set in every slice. Faults after the quiesce merge through the
+      // table read, and each page's command must take exactly the requests stored under its own way.
+      begin
+        int set = $urandom_range(127);
+        bit [60:0] pages [$];
+        for (int i = 0; i < SLICE_WAYS; i++)
+          pages.push_back(key_in_sets(16'h0027, set));
+        foreach (pages[i])
+          for (int n = 0; n < SLICES; n++)
+            send(n, fault(n, pages[i]));
+        wait_accepted();
+        quiesce();
+        for (int round = 0; round < 2; round++)
+          foreach (pages[i])
+            for (int n = 0; n < SLICES; n++)
+              send(n, fault(n, pages[i]));
+        wait_accepted();
+        quiesce();
+        foreach (pages[i])
+          driver_command(i % 2, 0, pages[SLICE_WAYS - 1 - i]);
+        checkpoint("merges by way");
+      end
+
+      // ONE UNIT OVER 128 REQUESTS
+      // In each round one unit of every group stalls 130 requests, more than half the tracker, and a
+      // command by ASID must return all of them in arrival order.
+      for (int round = 0; round < 2; round++) begin
+        bit [60:0] pages [$];
+        for (int i = 0; i < 2; i++)
+          pages.push_back(key_in_sets(16'h0028));
+        for (int n = 0; n < SLICES; n++)
+          for (int i = 0; i < 130; i++)
+            send(n, fault(n, pages[i % 2], n * 4 + (n + 2 * round) % 4));
+        wait_accepted();
+        quiesce();
+        driver_command(round % 2, 1, make_key(16'h0028, 0));
+      end
+      checkpoint("long unit lists");
+
       // TRACKER FULL
       begin
         bit [60:0] pages [$];
@@ -1199,22 +1269,24 @@ package pfu_runs_pkg;
       checkpoint("64-entry buffer");
 
       // SIZE BELOW 2 issues nothing
-      fb_enable(0);
-      reg_write(REG_SIZE, 1);
-      reg_write(REG_GET, 0);
-      drv_size = 1;
-      model.fb_program(drv_base, 1, 0);
-      fb_enable(1);
-      earlier = aw_count;
-      for (int n = 0; n < SLICES; n++)
-        send(n, fault(n, key_in_sets(16'h0025)));
-      wait_accepted();
-      cwait(300);
-      if (aw_count != earlier)
-        report("writer issued with FB_SIZE 1");
+      for (int size = 0; size < 2; size++) begin
+        fb_enable(0);
+        reg_write(REG_SIZE, size);
+        reg_write(REG_GET, 0);
+        drv_size = size;
+        model.fb_program(drv_base, size, 0);
+        fb_enable(1);
+        earlier = aw_count;
+        for (int n = 0; n < SLICES; n++)
+          send(n, fault(n, key_in_sets(16'h0025)));
+        wait_accepted();
+        cwait(300);
+        if (aw_count != earlier)
+          report($sformatf("writer issued with FB_SIZE %0d", size));
+      end
       set_axi(100, 100, 1, 4);
       fb_setup(48'h0000_0500_0000, 32);
-      checkpoint("size 1");
+      checkpoint("size below 2");
       final_cleanup();
     endtask
 
