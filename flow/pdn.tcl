@@ -8,10 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 follow the rails, M5 and M6 carry the straps, and the M6 straps
-# are the partition's supply pins. The rails reach M5 through three via
-# levels of 12 to 17 ohm a cut, which set most of the drop: at a 5.4 um M5
-# pitch the log dropped 0.57% on VDD and 0.60% on VSS, so the M5 straps
-# stand every 2.7 um.
+# are the partition's supply pins. The M5 straps stand every 2.7 um, twice
+# as many rail-to-M5 via stacks (12 to 17 ohm a cut) as at 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,7 +23,11 @@ add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.08 0.08}
 # MEMORY GRID
 # The memories' supply pins are M4 bars along their width, so M5 straps at a
 # finer pitch cross each memory and join the bars to the core M6 straps.
-define_pdn_grid -name memories -macro -cells $macros -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Where the memory grid's halo equals the placement halo, a rail just outside
+# it can get no via to M5 (the log's 0.558% drop), so a partition may stop
+# the memory grid short of the placement halo (memory_grid_halo).
+define_pdn_grid -name memories -macro -cells $macros -voltage_domains CORE \
+  -halo [list $memory_grid_halo $memory_grid_halo $memory_grid_halo $memory_grid_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch {0.08 0.08}

@@ -10,6 +10,7 @@ set die_height 86.4
 set core_margin 1.08                      ;# four rows, twenty sites
 set target_utilization 52.0
 set macro_halo 2.0
+set memory_grid_halo [expr {$macro_halo - 0.54}]   ;# core straps reach the rails beside the halo
 set max_routing_layer M6                  ;# the top routes M7 over the partitions
 set supply_pin_layer M6
 
