@@ -11,6 +11,20 @@ global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+# PORT NAMES
+# A net that bears a port's name but is not on that port, such as the tie
+# net that scan_out left when its chain was stitched, would be joined to the
+# port in the Verilog netlist, so it takes a name of its own.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    set name [$port getName]
+    $net rename [string map {[ _ ] _} $name]tie
+    puts "finish: net $name renamed [$net getName], it is not on port $name"
+  }
+}
+
 save_stage final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v

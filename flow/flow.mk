@@ -121,18 +121,24 @@ $$($(1)_DIR)/route.odb.md5: $$($(1)_DIR)/clock.odb flow/$(1)/route.tcl flow/rout
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route.log; exit 1; }
 
-$$($(1)_DIR)/final.odb.md5: $$($(1)_DIR)/route.odb flow/finish.tcl flow/report.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/final.odb.md5: $$($(1)_DIR)/route.odb flow/finish.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/finish.tcl > $$($(1)_DIR)/logs/finish.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/finish.log; exit 1; }
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb ;
+
+# The routed timing, one corner a session on extracted parasitics.
+$$($(1)_DIR)/reports/final_ss.txt.md5: $$($(1)_DIR)/final.odb flow/report.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+	$$(call stamp,)
+
+$$($(1)_DIR)/reports/final_ss.txt: $$($(1)_DIR)/reports/final_ss.txt.md5
 	for corner in ss ff; do \
 	  $$($(1)_ENV) REPORT_CORNER=$$$$corner $(OPENROAD) flow/report.tcl \
 	    > $$($(1)_DIR)/logs/report_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/report_$$$$corner.log; exit 1; }; \
 	done
 	@cat $$($(1)_DIR)/reports/final_ss.txt $$($(1)_DIR)/reports/final_ff.txt
-
-$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb ;
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cell
@@ -155,7 +161,7 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.gds.md5
 runs/$(1)_route.png: $$($(1)_DIR)/final.def flow/lib/picture.py
 	DEF=$$< PNG=$$@ WIDTH=800 klayout -zz -r flow/lib/picture.py > $$($(1)_DIR)/logs/picture.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 
-runs/$(1)_route.txt: $$($(1)_DIR)/final.odb
+runs/$(1)_route.txt: $$($(1)_DIR)/reports/final_ss.txt
 	{ cat $$($(1)_DIR)/reports/final_ss.txt; grep -v "^ " $$($(1)_DIR)/reports/final_ff.txt; \
 	  grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+%" $$($(1)_DIR)/logs/route.log | tail -1 | awk '{print "    grt    overflow " $$$$NF " (total usage " $$$$4 ")"}'; \
 	  grep -E "Total wire length =" $$($(1)_DIR)/logs/route.log | tail -1 | sed 's/.*=/    route  wire length/'; } > $$@
@@ -185,7 +191,7 @@ $(BUILD)/signoff/$(1)-full/report.json.md5: $$($(1)_SIGNOFF_INPUTS) FORCE
 	$$(call stamp,)
 
 $(BUILD)/signoff/$(1)-full/report.json: $(BUILD)/signoff/$(1)-full/report.json.md5
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)-full -j $(THREADS) > $(BUILD)/signoff/$(1)-full.log 2>&1 || { tail -40 $(BUILD)/signoff/$(1)-full.log; exit 1; }
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)-full -j $(THREADS) $(RECORD) > $(BUILD)/signoff/$(1)-full.log 2>&1 || { tail -40 $(BUILD)/signoff/$(1)-full.log; exit 1; }
 	@tail -3 $(BUILD)/signoff/$(1)-full.log
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) eco-$(1) route-$(1) final-$(1) picture-$(1) views-$(1) abstract-$(1) signoff-$(1) check-$(1) early-$(1) clean-$(1)
@@ -195,8 +201,8 @@ pdn-$(1): $$($(1)_DIR)/pdn.odb
 place-$(1): $$($(1)_DIR)/place.odb
 clock-$(1): $$($(1)_DIR)/clock.odb
 eco-$(1): $$($(1)_DIR)/eco.odb
-route-$(1): $$($(1)_DIR)/final.odb
-final-$(1): $$($(1)_DIR)/final.gds
+route-$(1): $$($(1)_DIR)/final.odb $$($(1)_DIR)/reports/final_ss.txt
+final-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/final_ss.txt
 picture-$(1): runs/$(1)_route.png runs/$(1)_route.txt
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 abstract-$(1): views-$(1)

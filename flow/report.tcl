@@ -5,6 +5,10 @@ set corner $::env(REPORT_CORNER)
 open_stage final $corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer sees the extracted wires only once they are read back as SPEF;
+# without that the log's setup read 147 ps where it has 57.
+write_spef $build_dir/reports/final_$corner.spef
+read_spef $build_dir/reports/final_$corner.spef
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

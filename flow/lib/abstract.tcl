@@ -22,6 +22,9 @@ close $handle
 if {$::env(STAGE) eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The timer sees the extracted wires only once they are read back as SPEF.
+  write_spef $build_dir/views/${design}_$corner.spef
+  read_spef $build_dir/views/${design}_$corner.spef
   set ::clock_tree_built 1
   read_constraints func $copy
   set_propagated_clock [all_clocks]
