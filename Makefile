@@ -16,7 +16,7 @@ include flow/checks/checks.mk
 ci: ci-function ci-flow ci-views ci-top ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(CORES)
+	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CORES)
 
 ci-flow: place-pfu_slice place-pfu_log
 	flow/checks/floorplan_check.sh pfu_slice
@@ -48,14 +48,57 @@ ci-early: ci-flow ci-views ci-top
 	$(SIGNOFF) run signoff/pfu_top.toml --early build/pfu_top/place.odb -D partition_views=$(CI_VIEWS) --out build/signoff/early-pfu_top -j $(THREADS)
 
 # FULL SIGN-OFF
-.PHONY: signoff
-signoff:
-	@echo "make signoff: not yet wired; see README"
-	@false
+# Every level from a clean checkout to GDS and a whole signoff run, the
+# partitions first, then the project's own checks and the hand-off views. An
+# OPEN verdict passes here, its misses being in signoff/pending; FAIL stops.
+# RECORD=--record renews runs/signoff.csv.
+.PHONY: signoff signoff-levels own-checks handoff
+signoff: signoff-levels own-checks handoff
+
+signoff-levels: signoff-pfu_slice signoff-pfu_log signoff-pfu_top
+
+# Each own check runs even when an earlier one failed; the target fails if any did.
+OWN_CHECKS := \
+  "flow/checks/floorplan_check.sh pfu_slice" \
+  "flow/checks/floorplan_check.sh pfu_log" \
+  "flow/checks/top_floorplan.sh build/pfu_top/final.odb" \
+  "$(MAKE) --no-print-directory ir-final-pfu_top" \
+  "$(MAKE) --no-print-directory fourstate" \
+  "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory timing-slvt" \
+  "$(MAKE) --no-print-directory timing-clock" \
+  "$(MAKE) --no-print-directory timing-flat"
+
+own-checks: final-pfu_slice final-pfu_log final-pfu_top
+	@mkdir -p $(BUILD)/checks
+	@failed=0; : > $(BUILD)/checks/own_checks.txt; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $$check; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$result  $$check" >> $(BUILD)/checks/own_checks.txt; \
+	done; \
+	cat $(BUILD)/checks/own_checks.txt; \
+	[ $$failed -eq 0 ] || { echo "own checks: $$failed failed"; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty at three corners, netlist, SPEF at SS and FF and the
+# constraints of every level, gathered under build/handoff.
+HANDOFF := $(BUILD)/handoff
+handoff: final-pfu_slice final-pfu_log final-pfu_top views-pfu_slice views-pfu_log views-pfu_top timing-spef
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  for corner in ss ff; do cp $(BUILD)/checks/spef/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
+	done
+	ls -l $(HANDOFF)/*
 
 .PHONY: help
 help:
 	@echo "make ci        checks run on every landing"
+	@echo "make signoff   every level to GDS, whole sign-off runs, own checks, hand-off views"
 	@echo "make model     protocol models (rumur)"
 	@echo "make model-variants  each earlier rule must give a counterexample"
 	@echo "make signoff   every level to GDS and sign-off"

@@ -29,8 +29,12 @@ proc supply_pieces_lef {source target} {
   close $handle
 }
 
+# STAGE
+# The placed database by default; IR_STAGE=final reads the routed one.
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "place"}]
+set report_name [expr {$stage eq "place" ? "ir_early" : "ir_$stage"}]
 file mkdir $build_dir/ir
-exec openroad -no_init -exit -threads 1 << "read_db $build_dir/place.odb\nwrite_def $build_dir/ir/place.def\n" >@ stdout
+exec openroad -no_init -exit -threads 1 << "read_db $build_dir/$stage.odb\nwrite_def $build_dir/ir/$stage.def\n" >@ stdout
 open_platform tt
 foreach name $partitions {
   supply_pieces_lef $views_dir/$name/views/$name.lef $build_dir/ir/$name.lef
@@ -39,7 +43,7 @@ foreach name $partitions {
 }
 read_lef $sensor_views/$sensor.lef
 read_liberty $sensor_views/${sensor}_tt.lib
-read_def $build_dir/ir/place.def
+read_def $build_dir/ir/$stage.def
 level_geometry
 set_platform_rc
 read_constraints func
@@ -116,18 +120,35 @@ close $handle
 # SENSOR PINS
 # The voltage file gives each instance's supply terminals.
 set lines {}
+set sensor_drops [dict create]
 foreach net {VDD_SENSOR VSS} {
   set handle [open $build_dir/reports/ir_$net.csv]
   while {[gets $handle line] >= 0} {
     lassign [split $line ,] inst terminal layer x y voltage
     if {$inst ne $sensor_name || $terminal ne $net} continue
     set drop [expr {$net eq "VSS" ? $voltage : 0.7 - $voltage}]
-    lappend lines [format "sensor %-10s drop at its pins %.2f mV (%.2f%%)" $net [expr {$drop * 1e3}] [expr {$drop / 0.007}]]
+    dict set sensor_drops $net [expr {max([expr {[dict exists $sensor_drops $net] ? [dict get $sensor_drops $net] : 0.0}], $drop)}]
   }
   close $handle
 }
-lappend lines [format "sensor VDD_SENSOR from the second pad alone: %.2f ohm" $second_pad_ohm]
-set handle [open $build_dir/reports/ir_early.txt w]
+
+# DR-12: at most 1% of the supply at the sensor's supply pins. A pin that
+# the voltage file doesn't list fails too.
+set failed 0
+foreach net {VDD_SENSOR VSS} {
+  if {![dict exists $sensor_drops $net]} {
+    lappend lines "FAIL sensor $net: no voltage at its pins in the analysis"
+    incr failed
+    continue
+  }
+  set drop [dict get $sensor_drops $net]
+  set percent [expr {$drop / 0.007}]
+  set verdict [expr {$percent <= 1.0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr failed }
+  lappend lines [format "%s sensor %-10s drop at its pins %.2f mV (%.2f%%, at most 1%%)" $verdict $net [expr {$drop * 1e3}] $percent]
+}
+lappend lines [format "     sensor VDD_SENSOR from the second pad alone: %.2f ohm" $second_pad_ohm]
+set handle [open $build_dir/reports/$report_name.txt w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
@@ -159,3 +180,7 @@ foreach net {VDD VSS VDD_SENSOR} {
   puts $handle "sources.$net = \[[join [lsort -unique $points] {, }]\]"
 }
 close $handle
+
+if {$failed} {
+  error "$failed sensor supply checks failed"
+}

@@ -45,16 +45,118 @@ $(pfu_top_DIR)/place.odb: $(pfu_top_DIR)/place.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/place.tcl > $(pfu_top_DIR)/logs/place.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/place.log; exit 1; }
 	@cat $(pfu_top_DIR)/reports/place.summary.txt
 
-$(pfu_top_DIR)/reports/ir_early.txt: $(pfu_top_DIR)/place.odb flow/pfu_top/ir_early.tcl $(pfu_top_SETUP) FORCE
-	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/ir_early.tcl > $(pfu_top_DIR)/logs/ir_early.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_early.log; exit 1; }
+# SENSOR SUPPLY
+# Static drop at the sensor's supply pins from the bumps (DR-12), on the
+# placed grid early and on the routed database at sign-off.
+$(pfu_top_DIR)/reports/ir_early.txt: $(pfu_top_DIR)/place.odb flow/pfu_top/ir_sensor.tcl $(pfu_top_SETUP) FORCE
+	$(pfu_top_ENV) IR_STAGE=place $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_early.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_early.log; exit 1; }
 	@cat $@
 
-.PHONY: synth-pfu_top floorplan-pfu_top pdn-pfu_top place-pfu_top ir-early-pfu_top early-pfu_top clean-pfu_top
+$(pfu_top_DIR)/reports/ir_final.txt: $(pfu_top_DIR)/final.odb flow/pfu_top/ir_sensor.tcl $(pfu_top_SETUP) FORCE
+	$(pfu_top_ENV) IR_STAGE=final $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_final.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_final.log; exit 1; }
+	@cat $@
+
+$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(wildcard $(PARTITION_VIEWS)/pfu_*/reports/final_ss.txt) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/clock.odb: $(pfu_top_DIR)/clock.odb.md5
+	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/clock.tcl > $(pfu_top_DIR)/logs/clock.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/clock.log; exit 1; }
+	@cat $(pfu_top_DIR)/reports/clock.summary.txt $(pfu_top_DIR)/reports/clock.latency.txt
+
+# ROUTING, FILL AND REPORTS
+# The partitions' shared scripts serve the top: its setup opens a stage with
+# the partitions' and the sensor's views.
+$(pfu_top_DIR)/route.odb.md5: $(pfu_top_DIR)/clock.odb flow/pfu_top/route.tcl flow/route.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
+	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/route.tcl > $(pfu_top_DIR)/logs/route.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route.log; exit 1; }
+
+$(pfu_top_DIR)/final.odb.md5: $(pfu_top_DIR)/route.odb flow/finish.tcl $(pfu_top_SETUP) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/final.odb: $(pfu_top_DIR)/final.odb.md5
+	$(pfu_top_ENV) $(OPENROAD) flow/finish.tcl > $(pfu_top_DIR)/logs/finish.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/finish.log; exit 1; }
+
+$(pfu_top_DIR)/reports/final_ss.txt.md5: $(pfu_top_DIR)/final.odb flow/report.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/reports/final_ss.txt: $(pfu_top_DIR)/reports/final_ss.txt.md5
+	for corner in ss ff; do \
+	  $(pfu_top_ENV) REPORT_CORNER=$$corner $(OPENROAD) flow/report.tcl \
+	    > $(pfu_top_DIR)/logs/report_$$corner.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/report_$$corner.log; exit 1; }; \
+	done
+	@cat $(pfu_top_DIR)/reports/final_ss.txt $(pfu_top_DIR)/reports/final_ff.txt
+
+$(pfu_top_DIR)/final.def $(pfu_top_DIR)/final.v: $(pfu_top_DIR)/final.odb ;
+
+# GDS
+# The partitions' own streams go in as cells; the sensor is a black box with
+# no layout, and the kit memories inside the partitions stay empty cells.
+pfu_top_CELL_GDS := $(CELL_GDS) $(PARTITION_VIEWS)/pfu_slice/final.gds $(PARTITION_VIEWS)/pfu_log/final.gds
+pfu_top_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_VIEWS)/pfu_slice/views/pfu_slice.lef \
+  $(PARTITION_VIEWS)/pfu_log/views/pfu_log.lef views/droop_thermal_sensor.lef
+
+$(pfu_top_DIR)/final.gds.md5: $(pfu_top_DIR)/final.def $(KLAYOUT_TEMPLATE) $(pfu_top_CELL_GDS) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/final.gds: $(pfu_top_DIR)/final.gds.md5
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
+	  --output $(pfu_top_DIR)/klayout.lyt --reference-dir $(pfu_top_DIR) --lef-files $(abspath $(pfu_top_LEFS))
+	GDS_ALLOW_EMPTY='(fake|droop_thermal_sensor).*' klayout -zz -rd design_name=pfu_top -rd in_def=$(pfu_top_DIR)/final.def \
+	  -rd in_files="$(pfu_top_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(pfu_top_DIR)/klayout.lyt \
+	  -rd out_file=$(pfu_top_DIR)/final_stream.gds -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(pfu_top_DIR)/logs/gds.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/gds.log; exit 1; }
+	mv $(pfu_top_DIR)/final_stream.gds $@
+
+runs/pfu_top_route.png: $(pfu_top_DIR)/final.def flow/lib/picture.py
+	DEF=$< PNG=$@ WIDTH=1200 LEFS="$(abspath $(pfu_top_LEFS))" $(PYTHON_EXE) flow/lib/picture.py > $(pfu_top_DIR)/logs/picture.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/picture.log; exit 1; }
+
+# VIEWS
+# The top's own abstract and timing views for the chip, one corner a session.
+$(pfu_top_DIR)/views/pfu_top.lef.md5: $(pfu_top_DIR)/final.odb flow/lib/abstract.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/views/pfu_top.lef: $(pfu_top_DIR)/views/pfu_top.lef.md5
+	@mkdir -p $(pfu_top_DIR)/views
+	rm -f $@
+	for corner in tt ff ss; do \
+	  $(pfu_top_ENV) STAGE=final VIEW_CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl \
+	    > $(pfu_top_DIR)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: views-pfu_top
+views-pfu_top: $(pfu_top_DIR)/views/pfu_top.lef
+
+# SIGN-OFF
+# The whole run reads the partitions' views and their own sign-off runs, so
+# those come first.
+pfu_top_SIGNOFF_INPUTS := $(pfu_top_RTL) design.json signoff/pfu_top.toml signoff/pfu_top.limits.toml \
+  $(wildcard signoff/pending) $(pfu_top_SDC) $(wildcard views/*.v) $(wildcard tb/*.sv) model/pfu_ref.sv \
+  $(pfu_top_DIR)/synth.v $(pfu_top_DIR)/final.odb $(pfu_top_DIR)/final.gds \
+  $(foreach name,pfu_slice pfu_log,$(BUILD)/$(name)/views/$(name).lef $(BUILD)/signoff/$(name)-full/report.json)
+
+$(BUILD)/signoff/pfu_top-full/report.json.md5: $(pfu_top_SIGNOFF_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/signoff/pfu_top-full/report.json: $(BUILD)/signoff/pfu_top-full/report.json.md5
+	signoff run signoff/pfu_top.toml --out $(BUILD)/signoff/pfu_top-full -j $(THREADS) $(RECORD) > $(BUILD)/signoff/pfu_top-full.log 2>&1 || { tail -40 $(BUILD)/signoff/pfu_top-full.log; exit 1; }
+	@tail -3 $(BUILD)/signoff/pfu_top-full.log
+
+.PHONY: signoff-pfu_top
+signoff-pfu_top: $(BUILD)/signoff/pfu_top-full/report.json
+
+.PHONY: synth-pfu_top floorplan-pfu_top pdn-pfu_top place-pfu_top clock-pfu_top route-pfu_top final-pfu_top picture-pfu_top ir-early-pfu_top ir-final-pfu_top early-pfu_top clean-pfu_top
 synth-pfu_top: $(pfu_top_DIR)/synth.v
 floorplan-pfu_top: $(pfu_top_DIR)/floorplan.odb
 pdn-pfu_top: $(pfu_top_DIR)/pdn.odb
 place-pfu_top: $(pfu_top_DIR)/place.odb
+clock-pfu_top: $(pfu_top_DIR)/clock.odb
+route-pfu_top: $(pfu_top_DIR)/final.odb $(pfu_top_DIR)/reports/final_ss.txt
+final-pfu_top: $(pfu_top_DIR)/final.gds $(pfu_top_DIR)/reports/final_ss.txt
+picture-pfu_top: runs/pfu_top_route.png
 ir-early-pfu_top: $(pfu_top_DIR)/reports/ir_early.txt
+ir-final-pfu_top: $(pfu_top_DIR)/reports/ir_final.txt
 
 early-pfu_top: $(pfu_top_DIR)/synth.v
 	signoff run signoff/pfu_top.toml --early $<

@@ -27,7 +27,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Repair then builds the tree to the top's own pins.
 proc buffer_loads {net iterms master name x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   foreach iterm $iterms {
     $iterm disconnect

@@ -100,10 +100,15 @@ proc stitch_chain {clock scan_in scan_out last} {
   }
 
   # The RTL ties this scan_out low; the tie cell goes once it drives nothing.
+  # A tie net that keeps other loads loses the port's name, or the netlist
+  # would join it to the port again.
   set port [find_port $block $scan_out]
   set tie_net [$port getNet]
   $port disconnect
   $port connect $previous
+  if {$tie_net ne "NULL" && [$tie_net getName] eq [$port getName]} {
+    $tie_net rename [string map {[ _ ] _} [$port getName]]tie
+  }
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] {$iterm isInputSignal}] 0]
     if {[llength $loads] == 0} {

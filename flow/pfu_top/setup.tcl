@@ -98,6 +98,10 @@ set scan_exclude {*_sync.stage* *_reset.stage*}   ;# synchronizers stay plain
 # PLACEMENT
 set place_density 0.55
 
+# ROUTING
+# Signals and clocks up to M7 over the partitions; M8 and M9 carry power only.
+set max_routing_layer M7
+
 # VIEWS
 # Partition abstracts and the sensor's views, one corner a session or several.
 proc read_level_views {corners} {
@@ -135,6 +139,12 @@ proc open_level_stage {previous {corners ss}} {
   level_geometry
   set_platform_rc
   set_platform_dont_use
+}
+
+# The partitions' stage scripts (route, fill, reports) open the top's stages
+# with its views.
+proc open_stage {previous {corners ss}} {
+  open_level_stage $previous $corners
 }
 
 # SUPPLY GRID

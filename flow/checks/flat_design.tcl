@@ -1,0 +1,216 @@
+source flow/lib/platform.tcl
+
+# LEVELS
+set top pfu_top
+set partitions {pfu_slice pfu_log}
+set physical_only {TAPCELL_* FILLER* DECAP*}   ;# no Liberty and no logic
+
+# FAILURES
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# A file named by an environment variable. A missing one stops the session.
+proc input_file {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "$variable names no file"
+  }
+  set file $::env($variable)
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+  return $file
+}
+
+# The messages of a script, printed and returned.
+proc capture {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$code} {
+    return -code error $result
+  }
+  return $messages
+}
+
+proc first_lines {text count} {
+  set lines [split [string trim $text] \n]
+  set shown [join [lrange $lines 0 [expr {$count - 1}]] "; "]
+  if {[llength $lines] > $count} {
+    append shown "; and [expr {[llength $lines] - $count}] more"
+  }
+  return $shown
+}
+
+# LIBRARIES
+# Kit cells and memories of one corner, and the sensor's view of that corner.
+proc read_flat_libs {corner} {
+  suppress_msg 1212
+  foreach file [corner_libs $corner $::env(MEMORIES)] {
+    read_liberty $file
+  }
+  read_liberty [input_file SENSOR_LIB]
+}
+
+# NETLISTS
+# Only the physical-only cells, which have no Liberty, and the modules named
+# in boxes may be left as black boxes by a link.
+proc link_checked {design {boxes {}}} {
+  global physical_only
+  set messages [capture {set linked [link_design $design]}]
+  if {!$linked} {
+    error "$design does not link"
+  }
+  set unexpected {}
+  foreach line [split $messages \n] {
+    if {![string match -nocase *warning* $line]} continue
+    if {[regexp {module (\S+) not found} $line -> module]} {
+      set allowed 0
+      foreach pattern [list {*}$physical_only {*}$boxes] {
+        if {[string match $pattern $module]} { set allowed 1 }
+      }
+      if {$allowed} continue
+    }
+    lappend unexpected $line
+  }
+  if {[llength $unexpected]} {
+    fail "link $design: [first_lines [join $unexpected \n] 3]"
+  }
+}
+
+# The partitions come in as their routed netlists, not as their Liberty views.
+proc link_flat {} {
+  global top partitions
+  foreach level [list $top {*}$partitions] {
+    read_verilog [input_file NETLIST_$level]
+  }
+  link_checked $top
+
+  # Partition instances, each linked to its netlist
+  set instances {}
+  foreach partition $partitions {
+    set found [get_cells -quiet -filter "ref_name == $partition" *]
+    if {![llength $found]} {
+      fail "link: no instance of $partition in $top"
+    }
+    foreach instance $found {
+      if {![get_property $instance is_hierarchical]} {
+        fail "link: [get_full_name $instance] is a black box"
+      }
+      dict set instances [get_full_name $instance] $partition
+    }
+  }
+  return $instances
+}
+
+# PARASITICS
+# The top's SPEF, then each partition's on every one of its instances. Any
+# warning from the reader means a net or pin that the layout and the netlist
+# do not share.
+proc read_flat_parasitics {instances} {
+  global top
+  set messages [capture {
+    read_spef [input_file SPEF_$top]
+    dict for {instance partition} $instances {
+      read_spef -path $instance [input_file SPEF_$partition]
+    }
+  }]
+  set warnings [lsearch -all -inline -nocase [split $messages \n] *warning*]
+  if {[llength $warnings]} {
+    fail "SPEF: [llength $warnings] warnings: [first_lines [join $warnings \n] 3]"
+  }
+  check_annotation
+}
+
+# A driver whose pin drives nothing, such as a tree's dummy load or an unused
+# memory output, has no net to annotate.
+proc drives_load {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set pins [$net connected_pin_iterator]
+  set found 0
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && ([$other is_leaf] || [$other is_top_level_port])} {
+      set found 1
+      break
+    }
+  }
+  $pins finish
+  return $found
+}
+
+# The report names each driver one space in, and under a partly annotated
+# one, its loads two spaces in.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set missing {}
+  set partial {}
+  set dangling 0
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set section missing
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+      set section partial
+    } elseif {[regexp {^ (\S+)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$section eq "missing" && [llength $pin] && ![drives_load $pin]} {
+        incr dangling
+      } else {
+        lappend $section $name
+      }
+    }
+  }
+  puts "annotation: [llength $missing] unannotated, [llength $partial] partly annotated, $dangling drivers without load"
+  if {[llength $missing]} {
+    fail "SPEF: [llength $missing] driven nets unannotated: [join [lrange $missing 0 4] {, }]"
+  }
+  if {[llength $partial]} {
+    fail "SPEF: [llength $partial] nets partly annotated: [join [lrange $partial 0 4] {, }]"
+  }
+}
+
+# CONSTRAINTS
+# As in the flow, a constraint that matches nothing is a failure, and so is
+# any endpoint that check_setup finds unconstrained.
+proc read_flat_constraints {file} {
+  set messages [capture {read_sdc $file}]
+  foreach line [split $messages \n] {
+    if {[regexp -nocase {^\[?warning.*(not found|matches nothing|no .* match|no valid objects)} $line]} {
+      fail "$file: $line"
+    }
+  }
+  # With test_mode held at 1, OpenSTA passes no rising edge through a clock
+  # gate whose SE is high, so shift would leave every gated register untimed.
+  # Our checks free test_mode in shift, which times both of its values.
+  if {$::env(MODE) eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
+}
+
+proc check_flat_setup {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set messages [string trim [sta::redirect_string_end]]
+  if {$messages ne ""} {
+    puts $messages
+    fail "check_setup: [first_lines $messages 4]"
+  }
+}
+
+# The whole design at one corner, on extracted parasitics.
+proc open_flat {corner} {
+  read_flat_libs $corner
+  set instances [link_flat]
+  read_flat_parasitics $instances
+  return $instances
+}

@@ -1,0 +1,2 @@
+.PHONY: scan-shift
+scan-shift: ; flow/checks/scan_shift.sh

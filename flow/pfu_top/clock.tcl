@@ -1,0 +1,246 @@
+source flow/pfu_top/setup.tcl
+source flow/tree.tcl
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate_min_sinks 16               ;# smaller gated nets get no tree
+set clock_hold_margin 10                  ;# ps, at both corners
+
+open_level_stage place {ss ff}
+read_constraints func
+
+# PARTITION BRANCH
+# The partitions' clock pins leave the register tree for a branch of their
+# own: a trunk up the clk port's channel to the strip above the slices, and
+# from its end one buffered line to each partition's pin. Lines of unequal
+# length are then evened out by delay buffers at the nearer pins. Given to
+# the tree builder as a net under the register tree, the branch sent its
+# latency balancing into a loop that ended only when memory did, and the
+# unbuffered net left the pins 535 ps after the port. The register tree is
+# then delayed until the top's registers arrive one partition tree after the
+# pins.
+set branch_step 50.0                      ;# um between line buffers
+set branch_tolerance 5.0                  ;# ps between partition pins
+
+proc partition_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    lappend found [$inst findITerm clk]
+  }
+  return $found
+}
+
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $cell setPlacementStatus PLACED
+  return $output
+}
+
+# Buffers evenly along an L from (x0, y0), upright first, to (x1, y1); the
+# last stands at the end. Returns the last buffer's output net.
+proc buffered_line {input x0 y0 x1 y1 step master prefix} {
+  set upright [expr {abs($y1 - $y0)}]
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$upright + $across}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= $upright} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}]
+      set y $y1
+    }
+    set net [clock_buffer $master ${prefix}_$index $net $x $y]
+  }
+  return $net
+}
+
+set block [ord::get_db_block]
+set clk_net [port_net $block clk]
+set partition_pins [partition_clock_pins]
+foreach iterm $partition_pins {
+  $iterm disconnect
+}
+
+# SENSOR CLOCK
+# The sample gate drives the sensor's clock pin alone, a pin the tree
+# builder can't time (CTS-0179), so it is off the net while the trees are
+# built and back on it after.
+set sensor_clock [[$block findInst u_sensor] findITerm clk_sample]
+set sensor_clock_net [$sensor_clock getNet]
+$sensor_clock disconnect
+
+# TREES
+lassign [gated_nets $clock_gate_min_sinks] large small
+size_gates $small ICGx2
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -clk_nets [join [concat clk hclk $large] " "]
+$sensor_clock connect $sensor_clock_net
+
+# Trunk from the port to the strip, a row's height above the slices.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [$port_box xMin]]
+set strip_y [expr {$slice_y + [lindex [master_size pfu_slice] 1] + $partition_halo + 2.0}]
+set trunk [buffered_line $clk_net $port_x 1.0 $port_x $strip_y $branch_step $clock_root_buffer clock_partition_trunk]
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set pin_x [ord::dbu_to_microns $x]
+  set pin_y [ord::dbu_to_microns $y]
+  set top_edge [expr {$y > [[$inst getBBox] yMax] - 2000}]
+  set end_y [expr {$top_edge ? $pin_y + 1.0 : $pin_y - 2.0}]
+  set line [buffered_line $trunk $port_x $strip_y $pin_x $end_y $branch_step $clock_root_buffer clock_partition_[$inst getName]]
+  $iterm connect $line
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrival in ps at each partition's clock pin at one corner.
+proc partition_pin_arrivals {corner} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach iterm [partition_clock_pins] {
+    set name [[$iterm getInst] getName]
+    set vertex [lindex [[get_pins $name/clk] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      dict set found $iterm [expr {1e12 * [dict get $corners $corner]}]
+    }
+  }
+  if {[dict size $found] != [llength [partition_clock_pins]]} {
+    error "clock: no clock arrival at some partition pins"
+  }
+  return $found
+}
+
+# Delay buffers at the early pins until every pin is within the tolerance of
+# the latest.
+set padded 0
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals [partition_pin_arrivals ss]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early [dict filter $arrivals script {iterm arrival} {expr {$latest - $arrival > $branch_tolerance}}]
+  if {[dict size $early] == 0} break
+  dict for {iterm arrival} $early {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    $iterm connect [clock_buffer $clock_root_buffer clock_partition_[$inst getName]_delay_$round $net \
+      [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + ($y > [[$inst getBBox] yMax] - 2000 ? 1.5 : -3.0)}]]
+    incr padded
+  }
+  estimate_parasitics -placement
+}
+set arrivals [partition_pin_arrivals ss]
+puts [format "clock: partition branch with %d delay buffers, pins from %.1f to %.1f ps at ss" $padded \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+# BALANCE TO THE PARTITIONS
+# Each partition's routed tree, as its final report gives it at the slow
+# corner on extracted parasitics, averaged over the five instances.
+proc partition_latency_ps {} {
+  global views_dir
+  set values {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $::partitions} continue
+    set report $views_dir/$name/reports/final_ss.txt
+    if {![file exists $report]} {
+      error "clock: $report is missing, so the partition's tree latency is unknown"
+    }
+    set handle [open $report]
+    set found [regexp {clock +mean latency ([0-9.]+) ps} [read $handle] -> latency]
+    close $handle
+    if {!$found} {
+      error "clock: no mean latency in $report"
+    }
+    lappend values $latency
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set partition_latency [partition_latency_ps]
+
+# Mean arrival in ps at the partitions' clock pins and at the top's clk
+# registers, at the slow corner.
+proc partition_pin_mean {corner} {
+  set values [dict values [partition_pin_arrivals $corner]]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A delay buffer between the clk port and every load but the partition
+# trunk, so only the register tree moves.
+proc delay_register_tree {buffer name} {
+  set block [ord::get_db_block]
+  set net [port_net $block clk]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_partition_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation [$port_box xMin] [expr {[$port_box yMin] - 4000}]
+  $cell setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+set pins_mean [partition_pin_mean ss]
+set registers_mean [clock_mean_ps ss]
+set added 0
+puts [format "clock: partition pins %.1f ps, top registers %.1f ps at ss after the tree" $pins_mean $registers_mean]
+while {$pins_mean + $partition_latency - $registers_mean > $clock_latency_tolerance} {
+  if {$added >= 12} {
+    error [format "clock: registers still at %.1f ps against partition pins at %.1f ps after %d buffers" $registers_mean $pins_mean $added]
+  }
+  delay_register_tree $clock_root_buffer clock_register_delay_$added
+  incr added
+  set pins_mean [partition_pin_mean ss]
+  set registers_mean [clock_mean_ps ss]
+  puts [format "clock: %d register delay buffers, partition pins %.1f ps, top registers %.1f ps" $added $pins_mean $registers_mean]
+}
+if {$registers_mean - $pins_mean - $partition_latency > $clock_latency_tolerance} {
+  puts [format "clock: registers at %.1f ps arrive late against partition pins at %.1f ps" $registers_mean $pins_mean]
+}
+set balance [format "clock: %d register delay buffers; partition pins %.1f ps, top registers %.1f ps at ss (target pins + %.1f ps)" \
+  $added $pins_mean $registers_mean $partition_latency]
+puts $balance
+repair_clock_nets
+detailed_placement
+
+# REPAIR
+# Budgets count from the registers' mean arrival once the tree exists.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_latency_summary clock
+set handle [open $build_dir/reports/clock.latency.txt a]
+puts $handle $balance
+puts $handle [format "partition pins mean %.1f ps at ss, %.1f ps at ff" [partition_pin_mean ss] [partition_pin_mean ff]]
+close $handle
+report_hold_causes clock
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage clock
+report_paths clock
+save_stage clock
