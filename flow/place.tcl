@@ -4,7 +4,7 @@ check_constraints
 
 # GLOBAL PLACEMENT
 remove_buffers
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 scan_stitch $scan_in $scan_out

@@ -15,14 +15,11 @@ proc open_platform {corners} {
 
 # The database that the previous stage saved.
 proc open_stage {previous {corners ss}} {
-  global build_dir place_padding
+  global build_dir
   open_platform $corners
   read_db $build_dir/$previous.odb
   set_platform_rc
   set_platform_dont_use
-  if {$place_padding > 0} {
-    set_placement_padding -global -left $place_padding -right $place_padding
-  }
 }
 
 proc save_stage {stage} {

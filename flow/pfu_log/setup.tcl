@@ -37,4 +37,3 @@ set pin_sides {
 
 # PLACEMENT
 set place_density 0.62
-set place_padding 0                       ;# sites each side

@@ -33,9 +33,4 @@ set pin_sides {
 }
 
 # PLACEMENT
-# The first route left 12,950 markers after its first pass, mostly M2 pin
-# access, where CTS, repair and hold buffers had packed 5 um bins to 80 to 92%.
-# One site of padding each side of every cell, in global placement and in
-# every legalization, keeps room beside each cell's pins.
-set place_density 0.65
-set place_padding 1                       ;# sites each side
+set place_density 0.62
