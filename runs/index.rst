@@ -76,7 +76,7 @@ tree, no routing).
      - +3
      - 0
      - 7,158
-     - 3,704
+     - 3,704 with fill
      - partition_route.rst
    * - route-1
      - pfu_slice
@@ -88,3 +88,13 @@ tree, no routing).
      - \-
      - \-
      - partition_route.rst
+   * - route-2
+     - pfu_log
+     - detailed route, GDS, sign-off (PASS)
+     - +43.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 782
+     - partition_route_2.rst

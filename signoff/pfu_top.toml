@@ -39,16 +39,18 @@ lib = { slow = "views/droop_thermal_sensor_ss.lib", typical = "views/droop_therm
 model = ["views/droop_thermal_sensor_model.v"]
 
 # PARTITIONS
-# Views of the placed partitions for now; the routed views replace them in the
-# same paths.
+# The routed partitions' views and streams. CI's early run reads views of the
+# placed partitions from another folder (partition_views).
 [[macro]]
 name = "pfu_slice"
 lef = "$partition_views/pfu_slice/views/pfu_slice.lef"
+gds = "$partition_views/pfu_slice/final.gds"
 lib = { slow = "$partition_views/pfu_slice/views/pfu_slice_ss.lib", typical = "$partition_views/pfu_slice/views/pfu_slice_tt.lib", fast = "$partition_views/pfu_slice/views/pfu_slice_ff.lib" }
 
 [[macro]]
 name = "pfu_log"
 lef = "$partition_views/pfu_log/views/pfu_log.lef"
+gds = "$partition_views/pfu_log/final.gds"
 lib = { slow = "$partition_views/pfu_log/views/pfu_log_ss.lib", typical = "$partition_views/pfu_log/views/pfu_log_tt.lib", fast = "$partition_views/pfu_log/views/pfu_log_ff.lib" }
 
 # TEST PORT BUDGETS

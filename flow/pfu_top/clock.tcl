@@ -12,16 +12,17 @@ read_constraints func
 
 # PARTITION BRANCH
 # The partitions' clock pins leave the register tree for a branch of their
-# own: a trunk up the clk port's channel to the strip above the slices, and
-# from its end one buffered line to each partition's pin. Lines of unequal
-# length are then evened out by delay buffers at the nearer pins. Given to
-# the tree builder as a net under the register tree, the branch sent its
-# latency balancing into a loop that ended only when memory did, and the
-# unbuffered net left the pins 535 ps after the port. The register tree is
-# then delayed until the top's registers arrive one partition tree after the
-# pins.
-set branch_step 50.0                      ;# um between line buffers
-set branch_tolerance 5.0                  ;# ps between partition pins
+# own, three buffers deep: one at the clk port, one at the middle of the
+# strip above the slices, and one for each group of pins (the slices left of
+# the port, those right of it, the log), standing at the group's mean x. Near
+# pins then get small delay buffers until all arrive together. Given to the
+# tree builder as a net under the register tree, the branch sent its latency
+# balancing into a loop that ended only when memory did; buffered lines every
+# 50 um left the pins 330 ps after the port. The register tree is then delayed
+# until the top's registers arrive one partition tree after the pins.
+set branch_buffer BUFx24_ASAP7_75t_SL
+set branch_delay BUFx2_ASAP7_75t_L
+set branch_tolerance 10.0                 ;# ps between partition pins
 
 proc partition_clock_pins {} {
   set found {}
@@ -42,28 +43,6 @@ proc clock_buffer {master name input x y} {
   $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $cell setPlacementStatus PLACED
   return $output
-}
-
-# Buffers evenly along an L from (x0, y0), upright first, to (x1, y1); the
-# last stands at the end. Returns the last buffer's output net.
-proc buffered_line {input x0 y0 x1 y1 step master prefix} {
-  set upright [expr {abs($y1 - $y0)}]
-  set across [expr {abs($x1 - $x0)}]
-  set length [expr {$upright + $across}]
-  set count [expr {max(1, int(ceil($length / $step)))}]
-  set net $input
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / $count}]
-    if {$along <= $upright} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
-    } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}]
-      set y $y1
-    }
-    set net [clock_buffer $master ${prefix}_$index $net $x $y]
-  }
-  return $net
 }
 
 set block [ord::get_db_block]
@@ -88,20 +67,35 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -clk_nets [join [concat clk hclk $large] " "]
 $sensor_clock connect $sensor_clock_net
 
-# Trunk from the port to the strip, a row's height above the slices.
+# Port, strip middle and group buffers; each pin hangs on its group's net.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [$port_box xMin]]
 set strip_y [expr {$slice_y + [lindex [master_size pfu_slice] 1] + $partition_halo + 2.0}]
-set trunk [buffered_line $clk_net $port_x 1.0 $port_x $strip_y $branch_step $clock_root_buffer clock_partition_trunk]
+set root [clock_buffer $branch_buffer clock_partition_root $clk_net $port_x 1.0]
+set middle [clock_buffer $branch_buffer clock_partition_middle $root $port_x $strip_y]
+set groups [dict create]
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
-  set pin_x [ord::dbu_to_microns $x]
-  set pin_y [ord::dbu_to_microns $y]
-  set top_edge [expr {$y > [[$inst getBBox] yMax] - 2000}]
-  set end_y [expr {$top_edge ? $pin_y + 1.0 : $pin_y - 2.0}]
-  set line [buffered_line $trunk $port_x $strip_y $pin_x $end_y $branch_step $clock_root_buffer clock_partition_[$inst getName]]
-  $iterm connect $line
+  if {[[$inst getMaster] getName] ne "pfu_slice"} {
+    set group [$inst getName]
+  } elseif {[ord::dbu_to_microns $x] < $port_x} {
+    set group left
+  } else {
+    set group right
+  }
+  dict lappend groups $group $iterm
+}
+dict for {group iterms} $groups {
+  set sum 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum [expr {$sum + [ord::dbu_to_microns $x]}]
+  }
+  set net [clock_buffer $branch_buffer clock_partition_$group $middle [expr {$sum / [llength $iterms]}] $strip_y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -126,7 +120,7 @@ proc partition_pin_arrivals {corner} {
 # Delay buffers at the early pins until every pin is within the tolerance of
 # the latest.
 set padded 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set arrivals [partition_pin_arrivals ss]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set early [dict filter $arrivals script {iterm arrival} {expr {$latest - $arrival > $branch_tolerance}}]
@@ -136,7 +130,7 @@ for {set round 0} {$round < 12} {incr round} {
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     $iterm disconnect
-    $iterm connect [clock_buffer $clock_root_buffer clock_partition_[$inst getName]_delay_$round $net \
+    $iterm connect [clock_buffer $branch_delay clock_partition_[$inst getName]_delay_$round $net \
       [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + ($y > [[$inst getBBox] yMax] - 2000 ? 1.5 : -3.0)}]]
     incr padded
   }
