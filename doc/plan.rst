@@ -740,3 +740,32 @@ pitch, the M8 and M9 strap widths (2.0 um at most) and the via cuts are therefor
 set by the early IR run of the top grid alone, with the partitions as current
 loads, before partition work relies on them. The logic power is replaced by the
 workload run's activity when it exists.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. Its last changes came
+from gate simulation from random starts, which failed on the AHB slave's state
+while ``hresetn`` was held low from power-up: the reset synchronizer's output is
+now gated by its pin, and the slave finishes an ERROR in reset only while the bus
+waits on its first cycle. From here an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The planned starting utilizations (54% in the slice, 52% in the log) give the
+partition outlines, and the top's outline rules give the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``pfu_slice`` outline
+     - 103.14 x 98.28 um, 10,137 um2
+   * - ``pfu_log`` outline
+     - 85.32 x 86.40 um, 7,372 um2
+   * - Top bounding box
+     - 456.948 x 228.690 um, 104,499 um2 (1.998:1)
+   * - Notch, top right
+     - 182.790 x 114.210 um from (274.158, 114.480), 20,876 um2
+   * - Die area of the L
+     - 83,623 um2

@@ -76,21 +76,22 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
 Results
 -------
 
-The bench, throughput and mutant figures are from ``make ci`` on a clean
-checkout of commit ca74edf. Coverage is from ``signoff run --only coverage`` on
-the same bench, run apart from CI.
+The top's bench, throughput, coverage and mutant figures are from ``make ci``
+on a clean checkout. The partition draws run the same twelve tests on each
+partition's RTL inside the top: the log's figures are from its whole sign-off
+run (route-2), the slice's from a draw run on its own with the same settings.
 
-============================  ==========  ===========
-check                         bar         result
-============================  ==========  ===========
-bench runs                    all pass    12 of 12
-records_per_cycle             4.0         4.000
-entries_per_cycle             0.5         0.500
-mutants, all modules          26 of 30    27 of 30
-mutants, control logic        14 of 20    17 of 20
-line coverage                 90%         98.5%
-branch coverage               90%         98.7%
-============================  ==========  ===========
+================================  ==========  ===========  ===========  ===========
+check                             bar         top          pfu_log      pfu_slice
+================================  ==========  ===========  ===========  ===========
+bench runs                        all pass    12 of 12     12 of 12     12 of 12
+records_per_cycle                 4.0         4.000        4.000        4.000
+entries_per_cycle                 0.5         0.500        0.500        0.500
+mutants, all modules              26 of 30    27 of 30     30 of 30     30 of 30
+mutants, control logic            14 of 20    18 of 20     18 of 20     20 of 20
+line coverage                     90%         98.5%        99.3%        not run
+branch coverage                   90%         98.7%        99.2%        not run
+================================  ==========  ===========  ===========  ===========
 
 Surviving mutants
 -----------------
@@ -106,8 +107,17 @@ Each survivor is a weakness of the bench, listed here until a test catches it.
   gives nothing about the codes that a test could check.
 - ``slice_lookup``, a constant in the flush branch, and ``log_clear``, the
   marker arrival inverted. Neither has been analysed yet.
-- ``log_builder``, the upper timestamp half never counting. It shows only after
-  2^32 cycles.
+- ``log_builder``, the upper timestamp half never counting, or cleared every
+  cycle. It shows only after 2^32 cycles. A middle timestamp bit inverted shows
+  only after about 2^21 cycles, past the bench's time budget.
+
+Known gaps
+----------
+
+- ``hresetn`` falling in the first cycle of an ERROR in normal operation, with the
+  master reset at the same time, lets the slave finish that ERROR for one hclk
+  edge. No run drives it, and the bench's reset check would flag it. Either the
+  slave needs one more state flag or the specification allows that edge.
 
 Other checks
 ------------

@@ -63,4 +63,31 @@ IR drop on VDD, sign-off                   0.57%        0.380%
 LVS, DRC, gate simulation                  open         pass
 =========================================  ===========  ===========
 
-The slice's figures follow in ``runs/index.rst`` once its run ends.
+Slice
+-----
+
+The slice (the same two fixes) now routes without DRT-0255, but slowly, at a
+fixed four threads, and its run was still in the router's stubborn-tile passes
+when this record was written. Its global route had no overflow (usage 27.9%) and setup
++4.6 ps after repair on global-route parasitics. Markers after each pass:
+
+=====================  ========  =========
+pass                   markers   time
+=====================  ========  =========
+first                  12,950    43 min
+second                 2,524     55 min
+third                  2,003     44 min
+fourth                 98        27 min
+fifth to seventh       16, 14,   7, 7 and
+                       14        3 min
+=====================  ========  =========
+
+The first pass's markers were M2 end-of-line keep-out (3,222), rechecks (1,546)
+and shorts (999), then M3 spacing and rechecks. Bins of 5 um reached 80 to 92%
+of cells after the tree, repair and 1,157 hold buffers, against at most 74% at
+placement. A global route at a layer adjustment of 0.5 kept overflow after 30
+extra iterations, so the hot spots are real. One site of padding each side of
+every cell, in placement and every legalization, at a density of 0.65, gave
+7,473 markers at 80% of the first pass against 7,829 without, and the bins still
+reached 88% after the tree; it was withdrawn. The last passes leave 14 markers
+(M3 spacing 9, two M3 end-of-line keep-outs, one short each on M2 and M3).

@@ -15,37 +15,51 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 
 ![Placed top level: four slices along the bottom, the log and the sensor in the upper arm, the notch at the top right](runs/pfu_top_place.png)
 
-The design is **not signed off**. The work has reached placement at every
-level; clock trees, routing, GDS and the whole sign-off runs are the next
-stage. The figures below come from commit eff3946, whose `make ci` on a clean
-checkout passed in 22 minutes, and each names the run that gave it. The routing
-figures come from the partition runs recorded in `runs/partition_route.rst`.
+The design is **not signed off**. `pfu_log` is routed, streamed and signed off
+(`signoff run`: SIGNOFF PASS, run route-2). `pfu_slice` and the top are not yet
+through detailed routing, so neither has a GDS or a whole sign-off run. The RTL
+is frozen (see *RTL freeze* below). Each figure names the run that gave it; the
+runs are listed in `runs/index.rst`.
+
+## RTL freeze
+
+The RTL is frozen. Later changes need a reason from a report, a review or a
+failing test. The planned starting utilizations give these outlines
+(`doc/plan.rst`, section RTL freeze):
+
+| outline | size | area |
+|---|---|---|
+| `pfu_slice` | 103.14 x 98.28 um | 10,137 um2 |
+| `pfu_log` | 85.32 x 86.40 um | 7,372 um2 |
+| top bounding box | 456.948 x 228.690 um | 104,499 um2 |
+| top L (box less the 182.79 x 114.21 um notch) | | 83,623 um2 |
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bench runs | all pass | 12 of 12 | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make ci` |
-| line and branch coverage | 90% | 98.5%, 98.7% | `signoff run --only coverage`, not in CI yet |
-| records accepted per cycle | 4.0 | 4.000 | bench `+test=workload` |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make ci` |
+| mutants caught, partition draws | 26 of 30, 14 of 20 in control | log 30 of 30, 18 of 20 (route-2 sign-off); slice 30 of 30, 20 of 20 (draw run apart, not yet in a whole run) | `signoff run` |
+| line and branch coverage | 90% | top bench 98.5%, 98.7%; log run 99.3%, 99.2% | `make ci` on every landing; route-2 sign-off |
+| records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
-| main clock | 1.0 GHz at SS | slice +53.0 ps, log +69.2 ps at placement, ideal clocks | `runs/partition_place.rst` |
-| top timing | 1.0 GHz at SS | +33.8 ps at placement, partitions' placed views, ideal clocks | `runs/top_place.rst` (place-2) |
+| main clock, log | 1.0 GHz at SS | setup +43.2 ps, hold +4.7 ps (FF) | route-2 sign-off |
+| main clock, slice | 1.0 GHz at SS | +13.2 ps after the clock tree (placement estimate) | route-2, not routed |
+| main clock, top | 1.0 GHz at SS | +33.8 ps at placement, ideal clocks | place-2 |
+| partition clock latency | one target for all partitions | log 200.8 ps at SS routed; slice 201.9 ps estimated | route-2 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | 0% at placement | place summaries |
-| slice size | about 20,000 cells, QUEUE_DEPTH 16 to 28 | 14,484 cells at QUEUE_DEPTH 28 | `runs/first_synthesis.rst` |
-| log size | about 19,000 cells | 3,881 cells | `runs/first_synthesis.rst` |
-| top's own size | about 10,000 cells | 5,406 cells | `runs/first_synthesis.rst` |
+| SLVT share | at most 25% of cells | log 2.9% routed, slice 4.4% after the clock tree | `make timing-slvt`, clock summaries |
+| static IR drop, partition | 0.5% | log 0.380% | route-2 sign-off |
 | static IR drop, top share | 1.5% per rail | VDD 0.40%, VSS 0.83% (partitions as current loads) | `runs/early_ir_top.rst` |
 | IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.83% | `runs/early_ir_top.rst` |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| hold at FF, flat timing, sign-off | every level | not run yet | open |
-| SLVT share, IR drop, DRC and LVS after routing | limits of the specification | log only: IR 0.57% against 0.5%, DRC and LVS open; slice and top not routed | `runs/partition_route.rst` |
+| DRC and LVS | clean | log clean; slice and top not routed | route-2 sign-off |
+| flat timing, scan shift, clock insertion and skew | every level | log only so far; the top needs its routed netlist | `make own-checks` |
 
 The kit's memory views are typical only, so every timing and power figure that
 involves an SRAM is an estimate. The top's IR figures model the partitions as
@@ -53,23 +67,24 @@ current loads at the plan's power per area, not at their own simulated power.
 
 ## Open items
 
-- Clock trees are built in both partitions to one 200 ps target at SS (the
-  first plan's 80 ps cannot be reached; `runs/partition_route.rst`). The log is
-  routed and streamed, and its whole `signoff run` ends OPEN: 7,158 router
-  markers at the staging memory's dense pin edge, LVS shorts and DRC markers
-  there, IR 0.57% against 0.5%, gate simulation from two random starts and its
-  own mutant draw (`signoff/pending`). The slice's detailed route stops with
-  DRT-0255 beside its tracker memory. The top is not routed.
-- The top is placed on the partitions' placed views, which carry no clock
-  latency yet. Each slice's `scan_en` pin loads 7.9 pF and needs a buffer tree
-  inside the partition; five slew violations at the top stand until then.
-- `make signoff` stops with a message: the flat timing script, the scan shift
-  simulation, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the
-  remaining own checks are not written yet, so nothing is handed off.
-- Six mutants survive the top's bench (listed in `doc/verification.rst`), and
-  the partition-level mutant draws have not been brought to their bars.
-- The early IR figures come from the top's first placement; the second moved
-  the log and the AXI pins and has not been analysed.
+- **Slice routing.** Its detailed route converges slowly: 12,950 markers after
+  the first pass and 2,003 after the third, most of them M2 end-of-line and
+  spacing markers where the tree, repair and 1,157 hold buffers pack 5 um bins to
+  80 to 92%. One site of cell padding gave only 5% fewer in the first pass and was
+  withdrawn (`runs/partition_route_2.rst`). Until it routes, the slice has no
+  GDS, no views and no whole sign-off run.
+- **Top.** Its clock script (partition branch, register tree delayed one partition
+  tree after the pins) and its routing, fill, report and GDS rules have run only on
+  views of the slice's clock stage. It needs the routed slice's views for its
+  route, GDS and whole `signoff run`, and so do flat timing, the scan shift
+  simulation through the partitions and the IR run on the routed top.
+- **Port budgets.** On views of the slice's clock stage, which carry no tree
+  latency, the top read -101 ps on `replay_ready` into each slice; the routed
+  views carry the latency and must be read again.
+- Five mutants survive the top's draw (listed in `doc/verification.rst`).
+- One reset case is not covered: `hresetn` falling in the first cycle of an ERROR
+  in normal operation, with the master reset too, lets the slave finish that ERROR
+  for one edge (`doc/verification.rst`).
 - The unit's measured size is about 67,000 cells against the requirement's
   estimate of about 109,000. The design was neither padded nor cut, and the
   specification gives the measured sizes.
@@ -87,8 +102,10 @@ KLayout (pictures) and the ASAP7 platform of OpenROAD-flow-scripts under
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command of every landing; it runs `make ci` |
-| `make ci` | bench and mutants through `signoff`, both partitions placed and checked against their floorplans, and the early sign-off of every level |
-| `make place-pfu_slice`, `make place-pfu_log`, `make place-pfu_top` | a level through placement, under `build/` |
+| `make ci` | bench, coverage and mutants through `signoff`, both partitions placed and checked against their floorplans, and the early sign-off of every level |
+| `make signoff` | every level from a clean checkout to GDS, the three whole `signoff run`s (partitions first), the own checks and the hand-off views in `build/handoff/`; `RECORD=--record` renews `runs/signoff.csv` |
+| `make own-checks` | the checks that `signoff` does not make: partition floorplans, the top's floorplan and keep-out on the routed database, IR at the sensor's pins, four-state simulation, scan shift simulation of every chain, SLVT share, clock insertion and skew, flat timing at SS and FF in both modes |
+| `make place-pfu_slice`, `make final-pfu_log`, `make final-pfu_top` | a level through placement, or to GDS, under `build/` |
 | `make fourstate` | four-state Icarus check of the control outputs after reset |
 | `make model`, `make model-variants` | the Murphi protocol models, and the earlier rules that must fail |
 
