@@ -77,7 +77,10 @@ current loads at the plan's power per area, not at their own simulated power.
   tree after the pins) and its routing, fill, report and GDS rules have run only on
   views of the slice's clock stage. It needs the routed slice's views for its
   route, GDS and whole `signoff run`, and so do flat timing, the scan shift
-  simulation through the partitions and the IR run on the routed top.
+  simulation through the partitions and the IR run on the routed top. On those
+  views the top's global route (M2 to M7, layer adjustment 0.25) kept overflow
+  through more than 130 extra rip-up iterations and was stopped; where the
+  overflow lies has not been read yet.
 - **Port budgets.** On views of the slice's clock stage, which carry no tree
   latency, the top read -101 ps on `replay_ready` into each slice; the routed
   views carry the latency and must be read again.
