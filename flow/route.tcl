@@ -47,6 +47,8 @@ report_paths grt_repair
 save_stage grt
 
 # DETAILED ROUTE
+# Each level pins its own thread count here, so a route repeats exactly.
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/route.drc.rpt \
   -droute_end_iter $route_iterations -verbose 1
 check_antennas
