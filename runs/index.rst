@@ -98,3 +98,23 @@ tree, no routing).
      - 0
      - 782
      - partition_route_2.rst
+   * - route-2
+     - pfu_slice
+     - detailed route, 14 markers after seven passes; stopped in the eighth
+     - +4.6 (global route)
+     - 0
+     - \-
+     - 0
+     - 14 router markers
+     - \-
+     - partition_route_2.rst
+   * - clock-dev
+     - pfu_top
+     - global route on the slice's clock-stage views, stopped with overflow
+     - -104.0 (clock tree)
+     - -762
+     - \-
+     - not resolved
+     - \-
+     - 1,950
+     - README, open items

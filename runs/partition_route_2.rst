@@ -67,8 +67,9 @@ Slice
 -----
 
 The slice (the same two fixes) now routes without DRT-0255, but slowly, at a
-fixed four threads, and its run was still in the router's stubborn-tile passes
-when this record was written. Its global route had no overflow (usage 27.9%) and setup
+fixed four threads. Its eighth pass, on stubborn tiles, ran past 40 minutes
+and 20 GB at half its tiles, and the run was stopped there, so it wrote no
+routed database. Its global route had no overflow (usage 27.9%) and setup
 +4.6 ps after repair on global-route parasitics. Markers after each pass:
 
 =====================  ========  =========
@@ -91,3 +92,7 @@ every cell, in placement and every legalization, at a density of 0.65, gave
 7,473 markers at 80% of the first pass against 7,829 without, and the bins still
 reached 88% after the tree; it was withdrawn. The last passes leave 14 markers
 (M3 spacing 9, two M3 end-of-line keep-outs, one short each on M2 and M3).
+
+The slice's route now stops after passes 0 to 6, on eight threads, and leaves
+what remains as routing markers for sign-off to list, so that the slice reaches
+GDS and its whole sign-off run.

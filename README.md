@@ -46,7 +46,7 @@ failing test. The planned starting utilizations give these outlines
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
 | main clock, log | 1.0 GHz at SS | setup +43.2 ps, hold +4.7 ps (FF) | route-2 sign-off |
-| main clock, slice | 1.0 GHz at SS | +13.2 ps after the clock tree (placement estimate) | route-2, not routed |
+| main clock, slice | 1.0 GHz at SS | +4.6 ps on global-route parasitics after repair | route-2, not routed |
 | main clock, top | 1.0 GHz at SS | +33.8 ps at placement, ideal clocks | place-2 |
 | partition clock latency | one target for all partitions | log 200.8 ps at SS routed; slice 201.9 ps estimated | route-2 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
@@ -68,9 +68,12 @@ current loads at the plan's power per area, not at their own simulated power.
 ## Open items
 
 - **Slice routing.** Its detailed route converges slowly: 12,950 markers after
-  the first pass and 2,003 after the third, most of them M2 end-of-line and
-  spacing markers where the tree, repair and 1,157 hold buffers pack 5 um bins to
-  80 to 92%. One site of cell padding gave only 5% fewer in the first pass and was
+  the first pass, 2,003 after the third and 14 after the seventh, about four
+  hours on four threads; the eighth pass ran past 40 minutes and 20 GB and the
+  run was stopped, so no routed database exists. The first pass's markers were
+  mostly M2 end-of-line and spacing, where the tree, repair and 1,157 hold
+  buffers pack 5 um bins to 80 to 92%. The route now stops after seven passes on
+  eight threads, leaving its markers to sign-off. One site of cell padding gave only 5% fewer in the first pass and was
   withdrawn (`runs/partition_route_2.rst`). Until it routes, the slice has no
   GDS, no views and no whole sign-off run.
 - **Top.** Its clock script (partition branch, register tree delayed one partition
