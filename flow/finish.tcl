@@ -1,6 +1,6 @@
 source flow/$::env(DESIGN)/setup.tcl
 
-open_stage route
+open_stage route_eco
 
 # FILL
 # Plain fillers of both flavours, since a decap beside a routed wire can

@@ -121,7 +121,15 @@ $$($(1)_DIR)/route.odb.md5: $$($(1)_DIR)/clock.odb flow/$(1)/route.tcl flow/rout
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route.log; exit 1; }
 
-$$($(1)_DIR)/final.odb.md5: $$($(1)_DIR)/route.odb flow/finish.tcl $$($(1)_SETUP) FORCE
+# The router's last markers are mended on the routed database.
+$$($(1)_DIR)/route_eco.odb.md5: $$($(1)_DIR)/route.odb flow/route_eco.tcl $$($(1)_SETUP) FORCE
+	$$(call stamp,)
+
+$$($(1)_DIR)/route_eco.odb: $$($(1)_DIR)/route_eco.odb.md5
+	$$($(1)_ENV) $(OPENROAD) flow/route_eco.tcl > $$($(1)_DIR)/logs/route_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_eco.log; exit 1; }
+	@grep "^route eco:" $$($(1)_DIR)/logs/route_eco.log | tail -1
+
+$$($(1)_DIR)/final.odb.md5: $$($(1)_DIR)/route_eco.odb flow/finish.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.odb.md5
@@ -187,10 +195,10 @@ $(1)_SIGNOFF_INPUTS := $$($(1)_RTL) $$(DESIGN_JSON_$(1)) signoff/$(1).toml signo
   $$(foreach file,$$(shell jq -r '.bench.files[]' $$(DESIGN_JSON_$(1))),$$(sort $$(wildcard $$(file)))) \
   $$($(1)_DIR)/synth.v $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds
 
-$(BUILD)/signoff/$(1)-full/report.json.md5: $$($(1)_SIGNOFF_INPUTS) FORCE
+$(BUILD)/signoff/$(1)-full.inputs.md5: $$($(1)_SIGNOFF_INPUTS) FORCE
 	$$(call stamp,)
 
-$(BUILD)/signoff/$(1)-full/report.json: $(BUILD)/signoff/$(1)-full/report.json.md5
+$(BUILD)/signoff/$(1)-full/report.json: $(BUILD)/signoff/$(1)-full.inputs.md5
 	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)-full -j $(THREADS) $(RECORD) > $(BUILD)/signoff/$(1)-full.log 2>&1 || { tail -40 $(BUILD)/signoff/$(1)-full.log; exit 1; }
 	@tail -3 $(BUILD)/signoff/$(1)-full.log
 

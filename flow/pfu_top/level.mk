@@ -72,7 +72,14 @@ $(pfu_top_DIR)/route.odb.md5: $(pfu_top_DIR)/clock.odb flow/pfu_top/route.tcl fl
 $(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/route.tcl > $(pfu_top_DIR)/logs/route.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route.log; exit 1; }
 
-$(pfu_top_DIR)/final.odb.md5: $(pfu_top_DIR)/route.odb flow/finish.tcl $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/route_eco.odb.md5: $(pfu_top_DIR)/route.odb flow/route_eco.tcl $(pfu_top_SETUP) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/route_eco.odb: $(pfu_top_DIR)/route_eco.odb.md5
+	$(pfu_top_ENV) $(OPENROAD) flow/route_eco.tcl > $(pfu_top_DIR)/logs/route_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_eco.log; exit 1; }
+	@grep "^route eco:" $(pfu_top_DIR)/logs/route_eco.log | tail -1
+
+$(pfu_top_DIR)/final.odb.md5: $(pfu_top_DIR)/route_eco.odb flow/finish.tcl $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/final.odb: $(pfu_top_DIR)/final.odb.md5
@@ -136,10 +143,10 @@ pfu_top_SIGNOFF_INPUTS := $(pfu_top_RTL) design.json signoff/pfu_top.toml signof
   $(pfu_top_DIR)/synth.v $(pfu_top_DIR)/final.odb $(pfu_top_DIR)/final.gds \
   $(foreach name,pfu_slice pfu_log,$(BUILD)/$(name)/views/$(name).lef $(BUILD)/signoff/$(name)-full/report.json)
 
-$(BUILD)/signoff/pfu_top-full/report.json.md5: $(pfu_top_SIGNOFF_INPUTS) FORCE
+$(BUILD)/signoff/pfu_top-full.inputs.md5: $(pfu_top_SIGNOFF_INPUTS) FORCE
 	$(call stamp,)
 
-$(BUILD)/signoff/pfu_top-full/report.json: $(BUILD)/signoff/pfu_top-full/report.json.md5
+$(BUILD)/signoff/pfu_top-full/report.json: $(BUILD)/signoff/pfu_top-full.inputs.md5
 	signoff run signoff/pfu_top.toml --out $(BUILD)/signoff/pfu_top-full -j $(THREADS) $(RECORD) > $(BUILD)/signoff/pfu_top-full.log 2>&1 || { tail -40 $(BUILD)/signoff/pfu_top-full.log; exit 1; }
 	@tail -3 $(BUILD)/signoff/pfu_top-full.log
 
