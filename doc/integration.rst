@@ -32,7 +32,7 @@ first placement of the top and hold until the outline is frozen.
      - Notch's vertical inner edge, facing the crossbar
      - M6
    * - ``ahb_*``, ``hclk``, ``hresetn``, ``irq``
-     - Notch's horizontal inner edge, facing the crossbar
+     - Upper edge, within 55 um left of the notch
      - M5
    * - ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - Left

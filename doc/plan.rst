@@ -635,13 +635,20 @@ Pins and layers:
 - The 312 AXI pins are on the notch's vertical inner edge between y 136.8 and
   156.9, level with the log's AXI pins and alternating M4 and M6 as the log's do, so the 256-bit path runs straight across the top
   strip above the sensor and does not turn the notch corner.
-- AHB, ``hclk``, ``hresetn`` and ``irq`` are on the notch's horizontal inner edge,
-  with the AHB slave in the channel below them. The bridge's wires reach the top
-  strip on M7 over the keep-out.
+- AHB, ``hclk``, ``hresetn`` and ``irq`` are on the upper edge above the top
+  strip, within 55 um left of the notch, with the AHB slave and the register
+  block in the top strip below them. On the notch's horizontal inner edge, the
+  first place planned, the AHB slave's links to the register block shared the
+  channel past the sensor with the links of slices 2 and 3, and the top's global
+  route kept overflow there (``runs/route_3.rst``).
 - Test pins are on the left edge.
 - Pins on horizontal edges use M5 and pins on vertical edges use M6, at the top and
-  in the partitions. The log's register-side ports are on its bottom edge, towards
-  the top strip.
+  in the partitions. The log's message, clear and marker ports are on its bottom edge,
+  towards the arbiter in the channel; its fault-buffer, error and event ports are
+  on its right edge above the AXI pins, towards the register block. On the
+  bottom edge those turned the log's corner in the channel, where the top's
+  global route kept 3,700 overflow; on the right edge it kept 17
+  (``runs/route_3.rst``).
 - Partitions route M1 to M6. The top routes M1 to M7 in its own area and M7 over
   the partitions. M8 and M9 carry power only.
 

@@ -21,6 +21,11 @@ set scan_out {scan_out[0] scan_out[1]}
 
 # PIN SIDES
 # Pattern, edge, and the span along that edge in um from its lower or left end.
+# The fault-buffer, error and event pins face the register block on the right
+# edge, above the AXI pins. On the lower edge their links to the register
+# block turned the log's corner in the channel that carries the slices' links,
+# and the top's global route kept 3,700 overflow there; on the right edge it
+# kept 17 (runs/route_3.rst).
 set pin_sides {
   {axi_*      right  2  36}
   {msg_*      bottom 20 40}
@@ -30,9 +35,9 @@ set pin_sides {
   {rst_n      bottom 52 54}
   {test_mode  bottom 54 60}
   {scan_*     bottom 54 60}
-  {fb_*       bottom 60 83}
-  {err_*      bottom 60 83}
-  {evt_*      bottom 60 83}
+  {fb_*       right  44 84}
+  {err_*      right  44 84}
+  {evt_*      right  44 84}
 }
 
 # PLACEMENT

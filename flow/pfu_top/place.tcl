@@ -6,9 +6,14 @@ check_constraints
 
 # GLOBAL PLACEMENT
 # The top's own cells fill the channel, the top strip and the upper arm. The
-# partitions, the sensor and its keep-out are fixed before this step.
+# partitions, the sensor and its keep-out are fixed before this step. The
+# channel under the log meets the log's 288 lower pins, slice 1's upper pins
+# and the links of slices 2 and 3; placed for wire length alone, the cells
+# there took the tracks that those links need and the global route kept
+# overflow. Routability-driven placement spreads cells out of bins that its
+# own global route finds congested.
 remove_buffers
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Chain 10 takes the clk flops and ends on the sensor's falling-edge launch
