@@ -118,3 +118,63 @@ tree, no routing).
      - \-
      - 1,950
      - README, open items
+   * - route-3
+     - pfu_slice
+     - detailed route, 14 markers after seven passes; GDS, views, whole sign-off (FAIL on routing and LVS, then OPEN with both listed)
+     - +6.2
+     - 0
+     - +2.9
+     - 0
+     - 14 router markers
+     - 3,754
+     - route_3.rst
+   * - route-3
+     - pfu_log
+     - rebuilt from its floorplan on route-2's files: reports, DEF and picture identical; sign-off PASS again
+     - +43.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 782
+     - route_3.rst
+   * - grt-diag-1
+     - pfu_top
+     - clock tree on the routed views, as planned; diagnostic global route
+     - -59.6 (clock tree)
+     - -459
+     - \-
+     - 6,748
+     - \-
+     - 1,530
+     - route_3.rst
+   * - grt-diag-2
+     - pfu_top
+     - the same, AHB ports on the upper edge
+     - -2.4 (clock tree)
+     - -2
+     - \-
+     - 5,095
+     - \-
+     - 1,523
+     - route_3.rst
+   * - grt-diag-3
+     - pfu_top
+     - the same, routability-driven placement
+     - -8.1 (clock tree)
+     - -34
+     - \-
+     - 3,700
+     - \-
+     - 1,508
+     - route_3.rst
+   * - grt-diag-4
+     - pfu_top
+     - the same, the log's register-side pins on its right edge (log views of its clock stage)
+     - -72.6 (clock tree, AXI input into the log on clock-stage views)
+     - -144
+     - \-
+     - 17
+     - \-
+     - 1,523
+     - route_3.rst
