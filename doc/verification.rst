@@ -79,7 +79,7 @@ Results
 The top's bench, throughput, coverage and mutant figures are from ``make ci``
 on a clean checkout. The partition draws run the same twelve tests on each
 partition's RTL inside the top: the log's figures are from its whole sign-off
-run (route-2), the slice's from a draw run on its own with the same settings.
+run (route-2), the slice's from its whole sign-off run (route-3).
 
 ================================  ==========  ===========  ===========  ===========
 check                             bar         top          pfu_log      pfu_slice
@@ -89,8 +89,8 @@ records_per_cycle                 4.0         4.000        4.000        4.000
 entries_per_cycle                 0.5         0.500        0.500        0.500
 mutants, all modules              26 of 30    27 of 30     30 of 30     30 of 30
 mutants, control logic            14 of 20    18 of 20     18 of 20     20 of 20
-line coverage                     90%         98.5%        99.3%        not run
-branch coverage                   90%         98.7%        99.2%        not run
+line coverage                     90%         98.5%        99.3%        98.7%
+branch coverage                   90%         98.7%        99.2%        99.0%
 ================================  ==========  ===========  ===========  ===========
 
 Surviving mutants

@@ -178,3 +178,23 @@ tree, no routing).
      - \-
      - 1,523
      - route_3.rst
+   * - route-4
+     - pfu_log
+     - register-side pins on the right edge: detailed route, GDS, views; sign-off with one setup miss listed
+     - -0.8
+     - -0.8
+     - +5.5
+     - 0
+     - 0
+     - 779
+     - route_3.rst
+   * - route-4
+     - pfu_top
+     - global route on the routed views, then repair; detailed route running at the time of this record
+     - -182.7 (global route)
+     - -240
+     - \-
+     - 0
+     - \-
+     - 1,499 (clock tree)
+     - route_3.rst

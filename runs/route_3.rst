@@ -85,6 +85,27 @@ was rebuilt from its floorplan. Its route ended with 0 markers, and its
 reports, DEF and picture came out byte for byte as in route-2 (setup +43.2 ps,
 hold +4.7 ps): the flow repeats exactly at a fixed thread count.
 
+Log with its register-side pins on the right edge (route-4)
+-----------------------------------------------------------
+
+With ``fb_*``, ``err_*`` and ``evt_*`` on its right edge the log was built
+again from its floorplan (``make final-pfu_log views-pfu_log``). Its detailed
+route went 2,184, 491, 61 and 0 markers. Routed and extracted
+(``runs/pfu_log_route.txt``): setup -0.8 ps at SS, hold +5.5 ps at FF, mean
+clock latency 185.7 ps at SS, 5,308 cells with 905 hold buffers, 0 overflow
+at 16.4% global-route usage. The one failing endpoint::
+
+  Startpoint: axi_awready (input port clocked by clk)
+  Endpoint: u_writer.issue[15]_reg
+   450.0  648.7 ^ input external delay
+    32.0  690.8 ^ hold1715/Y (BUFx2_ASAP7_75t_L)
+    98.9  997.4 ^ _3900_/Y (OR3x1_ASAP7_75t_L)
+         -0.8   slack (VIOLATED)
+
+Sign-off reads the same (``fail setup/func/SS: -0.0008 ns``, 1 of 2,295
+endpoints), so the row is on the pending list until a timing repair on the
+routed database closes it.
+
 Sensor-IR check on a bad input
 ------------------------------
 

@@ -1,15 +1,29 @@
 name,figure,value
 pfu_log,bench_entries_per_cycle,0.5
 pfu_log,bench_records_per_cycle,4
-pfu_log,cell_area_um2,781.78
+pfu_log,cell_area_um2,779.403
 pfu_log,core_area_um2,7005.4
 pfu_log,die_area_um2,7371.65
 pfu_log,excepted_endpoints,0
 pfu_log,exceptions,4
-pfu_log,hold_slack_ns,0.004719
+pfu_log,hold_slack_ns,0.00548
 pfu_log,period_ns,1
-pfu_log,power_mw,31.8659
-pfu_log,setup_slack_ns,0.043224
+pfu_log,power_mw,31.8639
+pfu_log,setup_slack_ns,-0.0008
 pfu_log,synth_cells,3881
 pfu_log,timed_endpoints,5262
-pfu_log,wire_length_um,54171.6
+pfu_log,wire_length_um,59299.5
+pfu_slice,bench_entries_per_cycle,0.5
+pfu_slice,bench_records_per_cycle,4
+pfu_slice,cell_area_um2,3753.48
+pfu_slice,core_area_um2,9706.2
+pfu_slice,die_area_um2,10136.6
+pfu_slice,excepted_endpoints,0
+pfu_slice,exceptions,4
+pfu_slice,hold_slack_ns,0.002887
+pfu_slice,period_ns,1
+pfu_slice,power_mw,49.8988
+pfu_slice,setup_slack_ns,0.006212
+pfu_slice,synth_cells,14484
+pfu_slice,timed_endpoints,28400
+pfu_slice,wire_length_um,177392

@@ -15,10 +15,15 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 
 ![Placed top level: four slices along the bottom, the log and the sensor in the upper arm, the notch at the top right](runs/pfu_top_place.png)
 
-The design is **not signed off**. `pfu_log` is routed, streamed and signed off
-(`signoff run`: SIGNOFF PASS, run route-2). `pfu_slice` and the top are not yet
-through detailed routing, so neither has a GDS or a whole sign-off run. The RTL
-is frozen (see *RTL freeze* below). Each figure names the run that gave it; the
+The design is **not signed off**. `pfu_slice` is routed and streamed, and its
+whole `signoff run` gives SIGNOFF OPEN: 14 router markers and the two shorts
+among them are on the pending list (run route-3). `pfu_log` signed off in
+route-2 and route-3 (SIGNOFF PASS); its register-side pins have since moved to
+its right edge for the top's routing, and its whole run now gives SIGNOFF OPEN
+with one setup miss of 0.8 ps on the pending list (run route-4). The top has
+no detailed route yet; its global route now ends without overflow (run
+route-4). The RTL is
+frozen (see *RTL freeze* below). Each figure names the run that gave it; the
 runs are listed in `runs/index.rst`.
 
 ## RTL freeze
@@ -40,26 +45,26 @@ failing test. The planned starting utilizations give these outlines
 |---|---|---|---|
 | bench runs | all pass | 12 of 12 | `make ci` |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make ci` |
-| mutants caught, partition draws | 26 of 30, 14 of 20 in control | log 30 of 30, 18 of 20 (route-2 sign-off); slice 30 of 30, 20 of 20 (draw run apart, not yet in a whole run) | `signoff run` |
-| line and branch coverage | 90% | top bench 98.5%, 98.7%; log run 99.3%, 99.2% | `make ci` on every landing; route-2 sign-off |
+| mutants caught, partition draws | 26 of 30, 14 of 20 in control | log 30 of 30, 18 of 20 (route-2 sign-off); slice passes its bars in its whole run | `signoff run`, route-2 and route-3 |
+| line and branch coverage | 90% | top bench 98.5%, 98.7%; log run 99.3%, 99.2%; slice run 98.7%, 99.0% | `make ci` on every landing; route-2 and route-3 sign-off |
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
-| main clock, log | 1.0 GHz at SS | setup +43.2 ps, hold +4.7 ps (FF) | route-2 sign-off |
-| main clock, slice | 1.0 GHz at SS | +4.6 ps on global-route parasitics after repair | route-2, not routed |
-| main clock, top | 1.0 GHz at SS | +33.8 ps at placement, ideal clocks | place-2 |
-| partition clock latency | one target for all partitions | log 200.8 ps at SS routed; slice 201.9 ps estimated | route-2 |
+| main clock, log | 1.0 GHz at SS | setup -0.8 ps, hold +5.5 ps (FF); route-2 had +43.2 ps and +4.7 ps | route-4 sign-off |
+| main clock, slice | 1.0 GHz at SS | setup +6.2 ps, hold +2.9 ps (FF), routed and extracted | route-3 sign-off |
+| main clock, top | 1.0 GHz at SS | -182.7 ps on global-route parasitics (`scan_out[10]`, functional mode) | route-4 |
+| partition clock latency | one target for all partitions | log 185.7 ps at SS routed (route-4), slice 194.8 ps at SS routed (route-3) | route-3, route-4 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
 | SLVT share | at most 25% of cells | log 2.9% routed, slice 4.4% after the clock tree | `make timing-slvt`, clock summaries |
 | static IR drop, partition | 0.5% | log 0.380% | route-2 sign-off |
 | static IR drop, top share | 1.5% per rail | VDD 0.40%, VSS 0.83% (partitions as current loads) | `runs/early_ir_top.rst` |
-| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.83% | `runs/early_ir_top.rst` |
+| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.83%; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `runs/early_ir_top.rst` |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | log clean; slice and top not routed | route-2 sign-off |
-| flat timing, scan shift, clock insertion and skew | every level | log only so far; the top needs its routed netlist | `make own-checks` |
+| DRC and LVS | clean | log clean (route-2); slice DRC clean, LVS open on two routing shorts (route-3); top not routed | sign-off |
+| flat timing, scan shift, clock insertion and skew | every level | scan shift of the log's route-2 netlist (both chains flush); not yet run on route-4, the slice or the top, which needs its routed netlist | `make own-checks` |
 
 The kit's memory views are typical only, so every timing and power figure that
 involves an SRAM is an estimate. The top's IR figures model the partitions as
@@ -67,26 +72,30 @@ current loads at the plan's power per area, not at their own simulated power.
 
 ## Open items
 
-- **Slice routing.** Its detailed route converges slowly: 12,950 markers after
-  the first pass, 2,003 after the third and 14 after the seventh, about four
-  hours on four threads; the eighth pass ran past 40 minutes and 20 GB and the
-  run was stopped, so no routed database exists. The first pass's markers were
-  mostly M2 end-of-line and spacing, where the tree, repair and 1,157 hold
-  buffers pack 5 um bins to 80 to 92%. The route now stops after seven passes on
-  eight threads, leaving its markers to sign-off. One site of cell padding gave only 5% fewer in the first pass and was
-  withdrawn (`runs/partition_route_2.rst`). Until it routes, the slice has no
-  GDS, no views and no whole sign-off run.
-- **Top.** Its clock script (partition branch, register tree delayed one partition
-  tree after the pins) and its routing, fill, report and GDS rules have run only on
-  views of the slice's clock stage. It needs the routed slice's views for its
-  route, GDS and whole `signoff run`, and so do flat timing, the scan shift
-  simulation through the partitions and the IR run on the routed top. On those
-  views the top's global route (M2 to M7, layer adjustment 0.25) kept overflow
-  through more than 130 extra rip-up iterations and was stopped; where the
-  overflow lies has not been read yet.
-- **Port budgets.** On views of the slice's clock stage, which carry no tree
-  latency, the top read -101 ps on `replay_ready` into each slice; the routed
-  views carry the latency and must be read again.
+- **Slice routing.** The detailed route stops after seven passes (1 h 28 min on
+  eight threads) with 14 markers: M3 spacing and end-of-line rules between
+  signals and the grid's via landings, and two shorts. Both failures are on the
+  pending list, so the slice's verdict is OPEN. The routing ECO stage (rip up the
+  marked nets and route them again) re-routed the whole die in its first pass
+  and reached 547 markers; it was stopped (`runs/route_3.rst`). A repair confined
+  to the marked windows is next.
+- **Top routing.** On the routed partitions' views the top's global route kept
+  6,748 overflow in the channel, first past the sensor, then at the log's lower
+  right corner. The AHB ports moved to the upper edge above the top strip,
+  placement became routability-driven, and the log's fault-buffer, error and
+  event pins moved to its right edge: 5,095, 3,700 and then 17 overflow on
+  diagnostic global routes, and the top's own route on the new views then
+  ended its global route with no overflow (run route-4, `runs/route_3.rst`).
+  On global-route parasitics it read -182.7 ps: `scan_out[10]` in the
+  functional mode (chain 10 ends on the sensor interface's falling-edge flops,
+  250 um from its port), the sensor interface's launch flops into the sensor
+  at `sns_clk` (-22.9 ps) and `replay2_ready` (-2.1 ps). The top's detailed
+  route, GDS and whole `signoff run`, flat timing, the scan shift simulation
+  through the partitions and the IR run on the routed top are still to come.
+- **Log with its new pins.** Routed with 0 markers, setup at SS read -0.8 ps
+  (input `axi_awready` to the writer's issue flops, behind a 32 ps hold buffer
+  at the port) and hold +5.5 ps at FF (run route-4). It needs a timing repair on
+  the routed database before it signs off again.
 - Five mutants survive the top's draw (listed in `doc/verification.rst`).
 - One reset case is not covered: `hresetn` falling in the first cycle of an ERROR
   in normal operation, with the master reset too, lets the slave finish that ERROR
