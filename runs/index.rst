@@ -190,7 +190,7 @@ tree, no routing).
      - route_3.rst
    * - route-4
      - pfu_top
-     - global route on the routed views, then repair; detailed route running at the time of this record
+     - global route on the routed views without overflow; after repair the incremental global route kept congestion (GRT-0116) and the stage stopped
      - -182.7 (global route)
      - -240
      - \-

@@ -170,5 +170,39 @@ congested) took the overflow only from 5,095 to 3,700.
 The log's fault-buffer, error and event pins (``fb_*``, ``err_*``,
 ``evt_*``, 110 pins) now stand on its right edge from 44 to 84 um, above the
 AXI pins and toward the register block, and the overflow fell to 17. The log
-was rebuilt with them (its routing and sign-off are below), and the top runs
-from its floorplan on the new views.
+was rebuilt with them (route-4, above), and the top ran again from its
+floorplan on the new views.
+
+Top on the routed views (route-4)
+---------------------------------
+
+``make final-pfu_top`` with the slice's route-3 views and the log's route-4
+views: placement setup +15.4 ps, clock tree -6.9 ps (partition pins 169.9 ps
+at SS, 129.8 ps at FF). The route's own global route (layer adjustment 0.25,
+non-default rules kept) ended with no overflow after 29 extra iterations::
+
+  Total          5293487        283267            5.35%             0 /  0 /  0
+
+On global-route parasitics the top then read setup -182.7 ps, TNS -240 ps, 8
+endpoints, which repair could not mend:
+
+- ``scan_out[10]`` in the functional mode, -182.7 ps: chain 10 ends on the
+  sensor interface's falling-edge launch flops, so its last bit leaves half a
+  cycle early, and the port is on the left edge about 250 um away (a 312 ps
+  buffered wire). The functional constraints give it 100 ps outside at 1 GHz;
+  in shift (5 ns) it has room.
+- The sensor interface's falling-edge launch flops into ``u_sensor`` at
+  ``sns_clk``: -22.9 to -0.5 ps on ``alarm_level``.
+- ``replay2_ready`` into ``u_slice2``: -2.1 ps.
+
+Repair on those parasitics then added 64 buffers (``repair_design``), resized
+21 cells and found 324 hold endpoints, of which it mended few (6 hold buffers,
+within its 10% cap). After legalization the incremental global route no
+longer fitted, and the stage stopped before the detailed route::
+
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  Error: route.tcl, 9 GRT-0116
+
+So the first global route fitted with little to spare. Where the incremental
+route's overflow lies, and why 324 endpoints miss hold at the top, are the
+next things to read.

@@ -21,10 +21,10 @@ among them are on the pending list (run route-3). `pfu_log` signed off in
 route-2 and route-3 (SIGNOFF PASS); its register-side pins have since moved to
 its right edge for the top's routing, and its whole run now gives SIGNOFF OPEN
 with one setup miss of 0.8 ps on the pending list (run route-4). The top has
-no detailed route yet; its global route now ends without overflow (run
-route-4). The RTL is
-frozen (see *RTL freeze* below). Each figure names the run that gave it; the
-runs are listed in `runs/index.rst`.
+no detailed route yet: its first global route now ends without overflow, but
+after repair the incremental one does not (run route-4). The RTL is frozen
+(see *RTL freeze* below). Each figure names the run that gave it; the runs are
+listed in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -89,9 +89,12 @@ current loads at the plan's power per area, not at their own simulated power.
   On global-route parasitics it read -182.7 ps: `scan_out[10]` in the
   functional mode (chain 10 ends on the sensor interface's falling-edge flops,
   250 um from its port), the sensor interface's launch flops into the sensor
-  at `sns_clk` (-22.9 ps) and `replay2_ready` (-2.1 ps). The top's detailed
-  route, GDS and whole `signoff run`, flat timing, the scan shift simulation
-  through the partitions and the IR run on the routed top are still to come.
+  at `sns_clk` (-22.9 ps) and `replay2_ready` (-2.1 ps). After the repair that
+  followed (64 buffers, 324 hold endpoints found, few mended), the incremental
+  global route kept congestion (GRT-0116) and the stage stopped before the
+  detailed route. The top's detailed route, GDS and whole `signoff run`, flat
+  timing, the scan shift simulation through the partitions and the IR run on
+  the routed top are still to come.
 - **Log with its new pins.** Routed with 0 markers, setup at SS read -0.8 ps
   (input `axi_awready` to the writer's issue flops, behind a 32 ps hold buffer
   at the port) and hold +5.5 ps at FF (run route-4). It needs a timing repair on
