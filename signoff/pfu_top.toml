@@ -233,9 +233,9 @@ sources.VSS = [
   ["M9", 227.080, 125.070], ["M9", 227.080, 133.070], ["M9", 227.080, 197.070], ["M9", 227.080, 205.070],
   ["M9", 227.080, 213.070], ["M9", 227.080, 37.070], ["M9", 227.080, 45.070], ["M9", 227.080, 53.070],
   ["M9", 23.080, 157.070], ["M9", 23.080, 165.070], ["M9", 23.080, 173.070], ["M9", 23.080, 77.070],
-  ["M9", 23.080, 85.070], ["M9", 23.080, 93.070], ["M9", 251.080, 77.070], ["M9", 251.080, 85.070],
-  ["M9", 251.080, 93.070], ["M9", 257.080, 77.070], ["M9", 257.080, 85.070], ["M9", 257.080, 93.070],
-  ["M9", 263.080, 77.070], ["M9", 263.080, 85.070], ["M9", 263.080, 93.070], ["M9", 293.080, 37.070],
+  ["M9", 23.080, 85.070], ["M9", 23.080, 93.070], ["M9", 253.975, 77.070], ["M9", 253.975, 85.070],
+  ["M9", 253.975, 93.070], ["M9", 258.832, 77.070], ["M9", 258.832, 85.070], ["M9", 258.832, 93.070],
+  ["M9", 263.689, 77.070], ["M9", 263.689, 85.070], ["M9", 263.689, 93.070], ["M9", 293.080, 37.070],
   ["M9", 293.080, 45.070], ["M9", 293.080, 53.070], ["M9", 299.080, 37.070], ["M9", 299.080, 45.070],
   ["M9", 299.080, 53.070], ["M9", 305.080, 37.070], ["M9", 305.080, 45.070], ["M9", 305.080, 53.070],
   ["M9", 335.080, 77.070], ["M9", 335.080, 85.070], ["M9", 335.080, 93.070], ["M9", 341.080, 77.070],

@@ -148,6 +148,29 @@ proc drives_load {pin} {
 
 # The report names each driver one space in, and under a partly annotated
 # one, its loads two spaces in.
+# An input port that the logic leaves unread, such as the AHB address's low
+# bits, reaches no pin, so there is nothing to annotate.
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet $name]
+  return [expr {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0}]
+}
+
+# A tie cell's output is constant, so its net carries no transition that
+# parasitics could delay. Where one tie inside a partition drives several of
+# its ports, the flat net joins wires from two SPEFs and reads as partly
+# annotated.
+proc tie_output {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  return [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
 proc check_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -155,6 +178,8 @@ proc check_annotation {} {
   set missing {}
   set partial {}
   set dangling 0
+  set unread {}
+  set constant {}
   set section ""
   foreach line [split $report \n] {
     if {[regexp {^Found \d+ unannotated} $line]} {
@@ -162,15 +187,29 @@ proc check_annotation {} {
     } elseif {[regexp {^Found \d+ partially} $line]} {
       set section partial
     } elseif {[regexp {^ (\S+)} $line -> name]} {
+      if {$section eq ""} {
+        fail "SPEF: annotation report line outside its sections: $line"
+        continue
+      }
       set pin [get_pins -quiet $name]
       if {$section eq "missing" && [llength $pin] && ![drives_load $pin]} {
         incr dangling
+      } elseif {$section eq "missing" && [unread_input $name]} {
+        lappend unread $name
+      } elseif {$section eq "partial" && [tie_output $name]} {
+        lappend constant $name
       } else {
         lappend $section $name
       }
     }
   }
   puts "annotation: [llength $missing] unannotated, [llength $partial] partly annotated, $dangling drivers without load"
+  if {[llength $unread]} {
+    puts "annotation: [llength $unread] unread input ports, not annotated: [join $unread {, }]"
+  }
+  if {[llength $constant]} {
+    puts "annotation: [llength $constant] tie nets partly annotated, constant: [join $constant {, }]"
+  }
   if {[llength $missing]} {
     fail "SPEF: [llength $missing] driven nets unannotated: [join [lrange $missing 0 4] {, }]"
   }

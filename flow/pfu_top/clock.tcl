@@ -5,7 +5,7 @@ source flow/tree.tcl
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_min_sinks 16               ;# smaller gated nets get no tree
-set clock_hold_margin 10                  ;# ps, at both corners
+set clock_hold_margin 15                  ;# ps, at both corners
 
 open_level_stage place {ss ff}
 read_constraints func
@@ -52,6 +52,46 @@ foreach iterm $partition_pins {
   $iterm disconnect
 }
 
+# PORT REGISTERS
+# The registers that take the compute-unit links' inputs, the link counters of
+# u_registers, stand along the die's lower edge under the slices, far from the
+# register tree, which reached them through two long-wire buffers: 387 to 420
+# ps at SS against a mean of 351 ps, 9 of 14 port registers over the 50 ps
+# port-skew limit (route-5). The ungated registers on paths from or to the
+# clk domain's data ports leave the tree here for a branch of their own from
+# the clk port, which stands on that same edge (below).
+set port_branch_root BUFx24_ASAP7_75t_SL
+set port_branch_buffer BUFx12_ASAP7_75t_SL
+set port_group_span 60.0                  ;# um along x within one group
+
+proc port_registers {clk_net} {
+  set inputs [get_ports {fault*_valid fault*_record* replay*_ready axi_awready axi_wready axi_bvalid axi_bresp*}]
+  set outputs [get_ports {fault*_ready replay*_valid replay*_record* axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_bready}]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path startpoint]
+  }
+  set found [dict create]
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] ne $clk_net} continue
+    dict set found [$inst getName] $clock
+  }
+  return [dict values $found]
+}
+
+set port_pins [port_registers $clk_net]
+foreach iterm $port_pins {
+  $iterm disconnect
+}
+puts "clock: [llength $port_pins] port registers off the register tree"
+
 # SENSOR CLOCK
 # The sample gate drives the sensor's clock pin alone, a pin the tree
 # builder can't time (CTS-0179), so it is off the net while the trees are
@@ -97,6 +137,44 @@ dict for {group iterms} $groups {
     $iterm connect $net
   }
 }
+# Port register branch: a root buffer at the clk port, then one buffer for
+# each group of registers within port_group_span, at the group's centre.
+set port_root [clock_buffer $port_branch_root clock_port_root $clk_net $port_x 2.0]
+set port_groups {}
+set sorted [lsort -real -index 1 [lmap iterm $port_pins {
+  lassign [$iterm getAvgXY] found x y
+  list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}]]
+set members {}
+foreach entry $sorted {
+  if {[llength $members] && [lindex $entry 1] - [lindex $members 0 1] > $port_group_span} {
+    lappend port_groups $members
+    set members {}
+  }
+  lappend members $entry
+}
+if {[llength $members]} {
+  lappend port_groups $members
+}
+set port_group_buffers {}
+foreach members $port_groups {
+  set index [llength $port_group_buffers]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $members {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set count [llength $members]
+  set net [clock_buffer $port_branch_buffer clock_port_group_$index $port_root \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach entry $members {
+    [lindex $entry 0] connect $net
+  }
+  lappend port_group_buffers [list [$block findInst clock_port_group_$index] [lmap entry $members {lindex $entry 0}]]
+}
+puts "clock: [llength $port_pins] port registers in [llength $port_group_buffers] groups on their own branch"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -215,6 +293,61 @@ set balance [format "clock: %d register delay buffers; partition pins %.1f ps, t
   $added $pins_mean $registers_mean $partition_latency]
 puts $balance
 
+# PORT REGISTER BALANCE
+# Delay buffers ahead of each group's buffer until its registers' mean
+# arrival meets the mean of all registers.
+proc iterm_arrival_ps {iterm corner} {
+  sta::worst_slack_cmd max
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    return [expr {1e12 * [dict get $corners $corner]}]
+  }
+  error "clock: no clock arrival at $name"
+}
+
+proc group_arrival_ps {iterms corner} {
+  set values [lmap iterm $iterms {iterm_arrival_ps $iterm $corner}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc delay_ahead {inst master name} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $input disconnect
+  $input connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+set port_balance {}
+set registers_mean [clock_mean_ps ss]
+foreach group $port_group_buffers {
+  lassign $group buffer iterms
+  set padded 0
+  set arrival [group_arrival_ps $iterms ss]
+  while {$registers_mean - $arrival > $clock_latency_tolerance} {
+    if {$padded >= 16} {
+      error [format "clock: port group %s still at %.1f ps against registers at %.1f ps" [$buffer getName] $arrival $registers_mean]
+    }
+    delay_ahead $buffer $branch_delay [$buffer getName]_delay_$padded
+    incr padded
+    estimate_parasitics -placement
+    set arrival [group_arrival_ps $iterms ss]
+    set registers_mean [clock_mean_ps ss]
+  }
+  lappend port_balance [format "clock: port group %s, %d registers, %d delay buffers, %.1f ps against registers %.1f ps at ss" \
+    [$buffer getName] [llength $iterms] $padded $arrival $registers_mean]
+  puts [lindex $port_balance end]
+}
+
 # SENSOR SAMPLE CLOCK
 # The sample gate hangs at the top of the gated tree and drives the sensor's
 # pin alone, so the sample edge reached the sensor 206 ps after the port
@@ -266,11 +399,25 @@ report_clock_latency_summary clock
 set handle [open $build_dir/reports/clock.latency.txt a]
 puts $handle $balance
 puts $handle $sample_balance
+foreach line $port_balance {
+  puts $handle $line
+}
 puts $handle [format "partition pins mean %.1f ps at ss, %.1f ps at ff" [partition_pin_mean ss] [partition_pin_mean ff]]
 close $handle
 report_hold_causes clock
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent 50
+
+# RESET REMOVAL IN SHIFT
+# In shift mode hresetn is a clocked input, and its removal at the hclk
+# reset synchronizer missed by 3.5 ps at SS and 13.5 ps at FF (route-5). The
+# repairs above read the functional constraints only, where the pin's hold
+# check is off, so two delay buffers go ahead of the synchronizer's reset pins.
+set removal_pins {u_reset_control.u_hclk_reset.stage1_reg/RESETN u_reset_control.u_hclk_reset.stage2_reg/RESETN}
+foreach index {0 1} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $removal_pins] \
+    -buffer_name hresetn_removal_delay_$index -net_name hresetn_removal_delay_${index}_net
+}
 detailed_placement
 check_placement -verbose
 global_connect

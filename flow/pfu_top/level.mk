@@ -11,6 +11,9 @@ pfu_top_LIB_TCL := $(sort $(wildcard flow/lib/*.tcl))
 pfu_top_SETUP := flow/pfu_top/setup.tcl flow/pfu_top/scan.tcl $(pfu_top_LIB_TCL) flow/scan.tcl
 PARTITION_VIEWS ?= $(BUILD)
 pfu_top_ENV := DESIGN=pfu_top BUILD_DIR=$(pfu_top_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS)
+# Partition files are named one by one: a pattern such as pfu_* would take the
+# top's own reports in too when PARTITION_VIEWS is the build folder, and make
+# would drop the loop that this makes and build the later stages first.
 pfu_top_SDC := constraints/pfu_top/func.sdc constraints/pfu_top/shift.sdc
 pfu_top_SENSOR := views/droop_thermal_sensor.lef $(wildcard views/droop_thermal_sensor_*.lib)
 
@@ -25,7 +28,7 @@ $(pfu_top_DIR)/synth.v: $(pfu_top_DIR)/synth.v.md5
 	$(YOSYS) -c flow/synth.tcl > $(pfu_top_DIR)/logs/synth.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/synth.log; exit 1; }
 	@grep -A40 "^=== pfu_top ===" $(pfu_top_DIR)/synth.stat.txt | grep -E "cells|Chip area" | head -3
 
-$(pfu_top_DIR)/floorplan.odb.md5: $(pfu_top_DIR)/synth.v flow/pfu_top/floorplan.tcl $(pfu_top_SETUP) $(pfu_top_SENSOR) $(wildcard $(PARTITION_VIEWS)/pfu_*/views/*.lef $(PARTITION_VIEWS)/pfu_*/views/*.lib) FORCE
+$(pfu_top_DIR)/floorplan.odb.md5: $(pfu_top_DIR)/synth.v flow/pfu_top/floorplan.tcl $(pfu_top_SETUP) $(pfu_top_SENSOR) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/*.lef $(PARTITION_VIEWS)/$(name)/views/*.lib)) FORCE
 	$(call stamp,$(PARTITION_VIEWS))
 
 $(pfu_top_DIR)/floorplan.odb: $(pfu_top_DIR)/floorplan.odb.md5
@@ -56,7 +59,7 @@ $(pfu_top_DIR)/reports/ir_final.txt: $(pfu_top_DIR)/final.odb flow/pfu_top/ir_se
 	$(pfu_top_ENV) IR_STAGE=final $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_final.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_final.log; exit 1; }
 	@cat $@
 
-$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(wildcard $(PARTITION_VIEWS)/pfu_*/reports/final_ss.txt) FORCE
+$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/reports/final_ss.txt)) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/clock.odb: $(pfu_top_DIR)/clock.odb.md5
@@ -158,7 +161,7 @@ endif
 pfu_top_SIGNOFF_INPUTS := $(pfu_top_RTL) design.json signoff/pfu_top.toml signoff/pfu_top.limits.toml \
   $(wildcard signoff/pending) $(pfu_top_SDC) $(wildcard views/*.v) $(wildcard tb/*.sv) model/pfu_ref.sv \
   $(pfu_top_DIR)/synth.v $(pfu_top_DIR)/final.odb $(pfu_top_DIR)/final.gds \
-  $(pfu_top_PARTITION_INPUTS) $(wildcard $(PARTITION_VIEWS)/pfu_*/views/*.lib)
+  $(pfu_top_PARTITION_INPUTS) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/*.lib))
 
 $(BUILD)/signoff/pfu_top-full.inputs.md5: $(pfu_top_SIGNOFF_INPUTS) FORCE
 	$(call stamp,)
