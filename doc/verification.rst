@@ -64,8 +64,16 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
      - DR-5
    * - ``+test=filter``
      - Two pages of one filter set from two slices at offsets of -4 to +4
-       cycles, one page on all four links, a cancelled ASID reused.
+       cycles, one page on all four links, a cancelled ASID reused, and at its
+       end the case of ``+test=marker``.
      - DR-3, DR-7
+   * - ``+test=marker``
+     - Slice 0's marker queued behind 16 messages with staging full, a slow
+       slave, and a replay of a page that slice 0 opened behind its marker,
+       launched as soon as the driver sees CMD_DONE. A new fault on that page
+       must be logged again. The run list already holds the twelve runs that
+       the bench allows, so this case runs there inside ``+test=filter``.
+     -
    * - ``+test=sensor``
      - Readings, the VALID rule, the alarm interrupt.
      - DR-9
@@ -76,8 +84,9 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
 Results
 -------
 
-The top's bench, throughput, coverage and mutant figures are from ``make ci``
-on a clean checkout. The partition draws run the same twelve tests on each
+The top's bench, throughput and coverage figures are from ``make ci`` on a
+clean checkout. Its mutant figures are from the same mutants check, run after
+``+test=marker`` was added. The partition draws run the same twelve tests on each
 partition's RTL inside the top: the log's figures are from its whole sign-off
 run (route-2), the slice's from its whole sign-off run (route-3).
 
@@ -87,8 +96,8 @@ check                             bar         top          pfu_log      pfu_slic
 bench runs                        all pass    12 of 12     12 of 12     12 of 12
 records_per_cycle                 4.0         4.000        4.000        4.000
 entries_per_cycle                 0.5         0.500        0.500        0.500
-mutants, all modules              26 of 30    27 of 30     30 of 30     30 of 30
-mutants, control logic            14 of 20    18 of 20     18 of 20     20 of 20
+mutants, all modules              26 of 30    28 of 30     30 of 30     30 of 30
+mutants, control logic            14 of 20    19 of 20     18 of 20     20 of 20
 line coverage                     90%         98.5%        99.3%        98.7%
 branch coverage                   90%         98.7%        99.2%        99.0%
 ================================  ==========  ===========  ===========  ===========
@@ -97,19 +106,38 @@ Surviving mutants
 -----------------
 
 Each survivor is a weakness of the bench, listed here until a test catches it.
+We applied the first three below to a copy of the RTL, and the twelve runs and
+``+test=marker`` pass on each. Reading the RTL, we find that none of them can
+change a port, but the sign-off's equivalence proof did not finish on any of
+them. In the latest mutants check the sign-off set the ``top_station`` and
+``slice_lookup`` mutants aside by its rule, without a proof, and drew others.
 
-- ``log_filter``, the way kept for the message just ahead inverted. The
-  back-to-back filter cases at every offset we tried never reach the state it
-  changes.
-- ``top_station``, the main register's load enable stuck at its free flag. It
-  may change nothing at the ports; the equivalence proof did not finish.
+- ``log_filter``, the way kept for the message just ahead inverted. The mutant
+  inverts the flag's whole next value outside reset, so the flag toggles in
+  every cycle without a decision. Decisions and clear-scan wipes fall only on
+  even slot cycles, and the slot phase and the flag leave reset together, so in
+  every even cycle the flag holds the design's value.
+- ``top_station``, the main register's load enable stuck at its free flag. The
+  data register of slice 2's station then also loads when no word moves, but
+  only while that station's valid is low, and the arbiter takes a station's
+  word only while its valid is high.
+- ``slice_lookup``, a constant in the flush branch, which sets the valid bit of
+  the second history entry in slice 2 instead of clearing it. The bit is then
+  high only in the cycle after a flush, while stages C, M and D are still
+  empty, so no compare result is registered and the next advance clears it.
 - ``top_sensor_interface``, temperature bit 4 stuck at 0. The specification
   gives nothing about the codes that a test could check.
-- ``slice_lookup``, a constant in the flush branch, and ``log_clear``, the
-  marker arrival inverted. Neither has been analysed yet.
 - ``log_builder``, the upper timestamp half never counting, or cleared every
   cycle. It shows only after 2^32 cycles. A middle timestamp bit inverted shows
   only after about 2^21 cycles, past the bench's time budget.
+
+Mutants caught by directed cases
+--------------------------------
+
+- ``log_clear``, the marker arrival inverted in the marker record. The command
+  then completes before slice 0's marker reaches the log, so in the case of
+  ``+test=marker`` the next command's window closes on that old marker, the
+  replayed page enters the filter and its next fault is never logged.
 
 Known gaps
 ----------
@@ -118,6 +146,11 @@ Known gaps
   master reset at the same time, lets the slave finish that ERROR for one hclk
   edge. No run drives it, and the bench's reset check would flag it. Either the
   slave needs one more state flag or the specification allows that edge.
+- ``+test=filter +seed=8`` fails, on the bench with and without the
+  ``+test=marker`` case, at cycle 24348: "slice 2 did not take the ASID 7
+  records". The run list holds seeds 1 and 2 of ``+test=random`` and the
+  default seed of ``+test=filter``; seed 8 is not in it, and the failure has
+  not been analysed. It may be a bench fault or a design fault.
 
 Other checks
 ------------

@@ -45,6 +45,7 @@ package pfu_runs_pkg;
   localparam int CLEAR_MAX     = 9;      // ENABLE cleared to VALID low
   localparam int IRQ_LATENCY   = 8;      // INT_STATUS to irq, 3 hclk cycles and the edge
   localparam int STAGING_DEPTH = 64;
+  localparam int MARKER_BACKLOG = 16;    // slice 0 messages queued ahead of its marker
   localparam real RECORDS_MIN  = 4.0;    // records per cycle, all four links offering
   localparam real ENTRIES_MIN  = 0.5;    // W beats per cycle, slave always ready
 
@@ -1931,6 +1932,65 @@ package pfu_runs_pkg;
       sensor_control(0, 8'h00, 0);
     endtask
 
+    // MARKER BEHIND A BACKLOG
+    // With AXI held, fillers take every staging entry and MARKER_BACKLOG more wait in slice 0's queue. A replay of
+    // Z, whose entry is staged, puts slice 0's marker behind that backlog, and unit 0 then opens P behind the marker.
+    // The slave turns slow, and the driver replays P as soon as it sees CMD_DONE. A fault on P after its replay opens
+    // P again, so it must be logged again.
+    task marker_backlog();
+      bit [60:0] z;
+      bit [60:0] p;
+      bit [95:0] again;
+      longint    start;
+
+      quiesce();
+      p = filler_key(16'h007C, 0);
+      fb_setup(48'h0000_0F00_0000, 256);
+      fill_staging(16'h007B, filter_set(p));
+      z = filler_key(16'h007B, 0);
+      send(0, fault(0, z, 0));
+      for (int i = 0; i < MARKER_BACKLOG; i++)
+        send(0, fault(0, filler_key(16'h007B, 0)));
+      wait_accepted();
+      cwait(60);
+
+      // Z's replay shows that slice 0 walks, so its marker is queued.
+      write_command_key(z);
+      void'(model.command_launch(0, 0, z));
+      reg_write(REG_CMD, 32'h0);
+      start = cycle;
+      while (!replay_valid_now[0] && cycle - start < 2000)
+        @(clk_rise);
+      if (!replay_valid_now[0])
+        report("slice 0 never replayed Z");
+      send(0, fault(0, p, 1));
+      wait_accepted();
+      cwait(20);
+
+      // SLOW SLAVE
+      set_axi(3, 100, 1, 4);
+      start = cycle;
+      wait_command();
+      $display("[%0t] marker backlog: replay of Z done %0d cycles after the slave turned slow", $realtime,
+               cycle - start);
+      driver_command(0, 0, p);
+      if (waiting_on(p) != 0)
+        report("replay of P left a request on P");
+      again = fault(0, p, 2);
+      send(0, again);
+      wait_accepted();
+      set_axi(100, 100, 1, 4);
+      checkpoint("marker behind a backlog");
+      if (model.requests[again[95:68]].reads == 0)
+        report("P faulted again after its replay and never reached the driver");
+    endtask
+
+    task test_marker();
+      power_on();
+      marker_backlog();
+      final_cleanup();
+    endtask
+
     // FILTER RACES AND ASID REUSE
     task test_filter();
       bit [31:0] earlier;
@@ -2167,6 +2227,7 @@ package pfu_runs_pkg;
             report($sformatf("reused ASID 7 page %0h was never logged", asid7[i][44:0]));
       end
       checkpoint("asid reuse");
+      marker_backlog();
       final_cleanup();
     endtask
 
@@ -2418,6 +2479,7 @@ package pfu_runs_pkg;
         "reset_clk":    test_reset_clk();
         "reset_bridge": test_reset_bridge();
         "filter":       test_filter();
+        "marker":       test_marker();
         "sensor":       test_sensor();
         "random":       test_random();
         default:        report($sformatf("unknown run %s", name));
