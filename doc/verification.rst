@@ -139,6 +139,18 @@ Mutants caught by directed cases
   ``+test=marker`` the next command's window closes on that old marker, the
   replayed page enters the filter and its next fault is never logged.
 
+Bench faults found
+------------------
+
+- ``+test=filter +seed=8`` failed at cycle 24348 ("slice 2 did not take the
+  ASID 7 records"). The ASID 7 case limited its own pages to two per slice set
+  but did not count pages that earlier cases had left open, and slice 2's set
+  107 already held three. Its fifth page then held link 2's ready low, as
+  the interface note's "Where requests meet" asks, and the bench's 300-cycle
+  bound fired. The case now counts the open pages; seeds 1 to 12 of
+  ``+test=filter`` pass, and the fixed bench still fails on the ``log_clear``
+  mutant.
+
 Known gaps
 ----------
 
@@ -146,11 +158,6 @@ Known gaps
   master reset at the same time, lets the slave finish that ERROR for one hclk
   edge. No run drives it, and the bench's reset check would flag it. Either the
   slave needs one more state flag or the specification allows that edge.
-- ``+test=filter +seed=8`` fails, on the bench with and without the
-  ``+test=marker`` case, at cycle 24348: "slice 2 did not take the ASID 7
-  records". The run list holds seeds 1 and 2 of ``+test=random`` and the
-  default seed of ``+test=filter``; seed 8 is not in it, and the failure has
-  not been analysed. It may be a bench fault or a design fault.
 
 Other checks
 ------------

@@ -2190,6 +2190,9 @@ package pfu_runs_pkg;
       begin
         bit [60:0] asid7 [$];
         clear_use();
+        // Pages left open by earlier cases hold ways too
+        foreach (slice_use[n, s])
+          slice_use[n][s] = pages_in_set(n, s);
         for (int n = 0; n < SLICES; n++)
           if (n != 2)
             for (int i = 0; i < 40; i++)
