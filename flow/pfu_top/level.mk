@@ -75,11 +75,21 @@ $(pfu_top_DIR)/route.odb.md5: $(pfu_top_DIR)/clock.odb flow/pfu_top/route.tcl fl
 $(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/route.tcl > $(pfu_top_DIR)/logs/route.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route.log; exit 1; }
 
-$(pfu_top_DIR)/route_drc.odb.md5: $(pfu_top_DIR)/route.odb flow/route_eco.tcl $(pfu_top_SETUP) FORCE
+# Repair of slew, capacitance and hold on the routed database's own
+# parasitics, extracted in a session that saves nothing.
+$(pfu_top_DIR)/route_fix.odb.md5: $(pfu_top_DIR)/route.odb flow/pfu_top/route_fix.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+	$(call stamp,)
+
+$(pfu_top_DIR)/route_fix.odb: $(pfu_top_DIR)/route_fix.odb.md5
+	$(pfu_top_ENV) ROUTE_FIX_STEP=extract $(OPENROAD) flow/pfu_top/route_fix.tcl > $(pfu_top_DIR)/logs/route_fix_extract.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_extract.log; exit 1; }
+	$(pfu_top_ENV) ROUTE_FIX_STEP=repair $(OPENROAD) flow/pfu_top/route_fix.tcl > $(pfu_top_DIR)/logs/route_fix.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix.log; exit 1; }
+	@grep "^route fix:" $(pfu_top_DIR)/logs/route_fix.log | tail -1
+
+$(pfu_top_DIR)/route_drc.odb.md5: $(pfu_top_DIR)/route_fix.odb flow/route_eco.tcl $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/route_drc.odb: $(pfu_top_DIR)/route_drc.odb.md5
-	$(pfu_top_ENV) $(OPENROAD) flow/route_eco.tcl > $(pfu_top_DIR)/logs/route_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_eco.log; exit 1; }
+	$(pfu_top_ENV) ECO_INPUT=route_fix $(OPENROAD) flow/route_eco.tcl > $(pfu_top_DIR)/logs/route_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_eco.log; exit 1; }
 	@grep "^route eco:" $(pfu_top_DIR)/logs/route_eco.log | tail -1
 
 # Then the timing ECO, in a session that reads the SPEF written above.
