@@ -24,7 +24,7 @@ if {$::env(ROUTE_FIX_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  return
+  exit
 }
 
 # SECOND SESSION: REPAIR
