@@ -228,3 +228,13 @@ tree, no routing).
      - unfinished
      - 1,576
      - route_5.rst
+   * - route-6
+     - pfu_top
+     - placed to GDS on the route-5 partition views, route_fix stage, 0 router markers; whole sign-off OPEN (25 pass; IR, LVS, clock-pin slew and slew on the pending list)
+     - +17.1
+     - 0
+     - +6.0
+     - 0
+     - 0 (212 windows)
+     - 1,450
+     - route_6.rst

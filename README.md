@@ -13,21 +13,15 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 (`pfu_slice`), one hardened log partition (`pfu_log`) and the top
 (`pfu_top`), with 23 SRAMs.
 
-![Routed top level (run route-5): four slices along the bottom, the log and the sensor in the upper arm, the notch at the top right, the M8 and M9 grid over all](runs/pfu_top_route.png)
+![Routed top level (run route-6): four slices along the bottom, the log and the sensor in the upper arm, the notch at the top right, the M8 and M9 grid over all](runs/pfu_top_route.png)
 
 The design is **not signed off**. Both partitions are routed, streamed and
 signed off: `pfu_slice` and `pfu_log` each give SIGNOFF PASS in a whole
-`signoff run` in both modes (run route-5, after routing and timing ECOs on
-their routed databases). The top is routed with no router marker and
-streamed. Its whole run had passed 19 checks when this state was recorded,
-and hold, clock-tree, scan-enable slew, IR and a short at the log's AXI port
-pins were open on the pending list with their figures; its DRC over 212
-windows and its mutants had not finished, so it has no verdict yet (run
-route-5, `runs/pfu_top_signoff.txt`). The top was built on the partitions' views
-of route-3 (slice) and route-4 (log), and signed off on those same views; the
-partitions have since been mended, and the top is to be built again on their
-route-5 views. The RTL is frozen (see *RTL freeze* below). Each figure names
-the run that gave it; the runs are listed in `runs/index.rst`.
+`signoff run` in both modes (run route-5). The top was built again on those
+partitions' route-5 views (run route-6), routed with no router marker and
+streamed. Its whole run in both modes gives SIGNOFF OPEN: 25 checks pass, and IR, LVS, clock-pin slew and slew are open on the pending list with their figures (`runs/pfu_top_signoff.txt`). The RTL is
+frozen (see *RTL freeze* below). Each figure names the run that gave it; the
+runs are listed in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -47,7 +41,7 @@ failing test. The planned starting utilizations give these outlines
 | target | specification | measured | run |
 |---|---|---|---|
 | bench runs | all pass | 12 of 12 | `make ci` |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make ci` |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | route-6 sign-off |
 | mutants caught, partition draws | 26 of 30, 14 of 20 in control | slice 100%, 100% in control; log 100%, 90% in control | route-5 sign-off |
 | line and branch coverage | 90% | top bench 98.5%, 98.7%; log run 99.3%, 99.2%; slice run 98.7%, 99.0% | `make ci` on every landing; route-5 sign-off |
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
@@ -55,19 +49,19 @@ failing test. The planned starting utilizations give these outlines
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
 | main clock, log | 1.0 GHz at SS | setup +61.5 ps, hold +5.5 ps (FF), routed and extracted | route-5 sign-off |
 | main clock, slice | 1.0 GHz at SS | setup +28.0 ps, hold +2.7 ps (FF), routed and extracted | route-5 sign-off |
-| main clock, top | 1.0 GHz at SS | setup -0.3 ps (`replay1_ready` into slice 1), hold -10.5 ps at FF (22 scan hops), routed and extracted | route-5 sign-off |
+| main clock, top | 1.0 GHz at SS | setup +17.1 ps, hold +6.0 ps (FF), routed and extracted, both modes | route-6 sign-off |
 | partition clock latency | one target for all partitions | log 185.7 ps, slice 195.1 ps, at SS routed | route-5 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | slice 4.4%, log 3.4%, top 4.0%; 3,495 of the whole unit's 81,349 routed cells (4.3%) | `make timing-slvt`, route-5 |
+| SLVT share | at most 25% of cells | slice 4.4%, log 3.4% (route-5), top 3.5%; 3,501 of the whole unit's 82,567 routed cells (4.2%) | `make timing-slvt`, route-6 |
 | static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-5 sign-off |
-| static IR drop, top share | 1.5% per rail | VDD 0.40%, VSS 0.83% with the partitions as current loads (`runs/early_ir_top.rst`); VSS 1.525% at the sensor in the routed top's whole run, VDD within the limit | route-5 sign-off |
-| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.86% on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-5 |
+| static IR drop, top share | 1.5% per rail | VDD 0.40%, VSS 0.83% with the partitions as current loads (`runs/early_ir_top.rst`); VDD 2.83%, VSS 3.10% at slice 1 in the routed top's whole run, with the partitions' own grids and currents | route-6 sign-off |
+| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.85% on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-6 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | slice and log clean; top LVS open on one VSS short at the log's AXI port pins, top DRC unfinished (212 windows; a trial run's first 80 showed V8, M6 and M4 markers) | route-5 sign-off |
-| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; partition clock reports pass (slice skew 100.3 ps, log 74.1 ps at SS); the top's clock and flat timing sessions fail on an incomplete SPEF, flat setup -16.4 ps at SS and hold -10.5 ps at FF (`runs/route_5.rst`) | `make own-checks`, route-5 |
+| DRC and LVS | clean | slice and log clean (route-5); top DRC clean on the 212 of 1,058 windows that its run samples, and 179,451 markers of rules that stock blocks break too; top LVS open on one short of `axi_awaddr[0]` to `[3]` through the log's tie cell | route-6 sign-off |
+| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; clock reports pass (top clk skew 139.5 ps, slice 100.3 ps, log 74.1 ps at SS); flat timing in func passes, setup +2.8 ps at SS and hold +2.7 ps at FF; in shift its timing passes (hold +2.7 ps at FF) but the session fails on 1,262 unconstrained endpoints, the clock gates' test enables (`runs/own_checks.txt`) | `make own-checks`, route-6 |
 
 The kit's memory views are typical only, so every timing and power figure that
 involves an SRAM is an estimate. The top's IR figures model the partitions as
@@ -75,35 +69,41 @@ current loads at the plan's power per area, not at their own simulated power.
 
 ## Open items
 
-- **Top timing.** Hold misses by 10.5 ps at FF on 22 scan hops into the
-  command stations' key registers, whose leaves arrive about 100 ps after the
-  channel's registers that feed them (run route-5). A hold ECO on the routed
-  top (hold repair on its SPEF, the new cells legalized, their nets routed
-  again) mended them on the estimate, +5.0 ps with 54 buffers, but its router
-  stopped in its third pass on a pin without an access point (DRT-1231), so it
-  is not in the flow yet. Setup misses by 0.3 ps on `replay1_ready` into slice
-  1, and removal in the shift mode by up to 13.5 ps at the hclk reset
-  synchronizer.
-- **Top clock tree.** The clk port registers' skew is 68.4 ps against 50 ps at
-  SS, one clock pin's slew at TT is 138.0 ps against 60 ps, and the scan-enable
-  tree has 31 pins over the slew limit (worst 1.015 ns), since the repair after
-  the global route holds `scan_en` constant.
-- **Top layout.** Ten shorts between VSS and the log's AXI port wires on M6,
-  where those port pins on the notch's upright edge meet the ends of the VSS
-  straps, also fail LVS. The whole run's DRC and IR (VSS 1.525% against 1.5%
-  at the sensor) are pending too.
-- **Top views.** The top was built on the route-3 slice and route-4 log views
-  and is signed off on them. The partitions' route-5 views (routing and
-  timing ECOs) need a new top build.
-- **Own checks.** `make own-checks` on route-5 passes the floorplans, the
-  top's keep-out, IR at the sensor's pins, the four-state run, the scan shift
-  of all 12 chains and the SLVT share. The top's clock report fails: its SPEF
-  leaves the three unread AHB input nets and one net in the log unannotated,
-  so those sessions give no verdict (the partitions' own reports pass).
-- Five mutants survive the top's draw (listed in `doc/verification.rst`).
+The top's misses in its route-6 whole run, each on the pending list with its
+figure:
+
+- **IR drop.** Static drop of VDD 2.83% and VSS 3.10% at slice 1 against
+  1.5%, with the partitions' own grids and currents in the run. The early run,
+  with the partitions as current loads, read 0.40% and 0.83%; the difference
+  has not been traced yet.
+- **LVS.** `axi_awaddr[0]` to `[3]` are one net in the layout: the log drives
+  its low address bits from one tie cell, which joins four top ports that the
+  top's netlist keeps apart. The log needs a tie cell for each bit.
+- **Slew.** 29 pins over 320 ps at SS, worst `u_command_station1.key_q[8]_reg/D`
+  at 434 ps, and the scan-enable pins of the arbiter's output station. The
+  repair on the routed database estimates its new nets by wire load.
+- **Clock slew.** One clock pin, `u_channel.u_station0.skid_data[96]_reg/CLK`,
+  at 102.3 ps against 60 ps at TT.
+
+Other open items:
+
+- **Own checks.** The flat timing in the shift mode fails on 1,262
+  unconstrained endpoints, the test enables of the clock gates, which the
+  shift constraints hold by case analysis; its timing figures pass. The
+  route-5 run's DRC samples had shown M4.W.5, M2.A.1, V1.M2.EN.2 and M1.A.1
+  markers on router wires, many at the same places in each slice; the route-6
+  run's 212 windows hold none, and the windows that it did not sample were not
+  checked.
+- Three mutants survive the top's draw in the route-6 whole run: `log_filter`
+  and the sensor's temperature bit 4 among all modules, and the log's upper
+  timestamp half among the control logic (`doc/verification.rst` gives the
+  analysis of each).
 - One reset case is not covered: `hresetn` falling in the first cycle of an ERROR
   in normal operation, with the master reset too, lets the slave finish that ERROR
   for one edge (`doc/verification.rst`).
+- `flow/pfu_top/clock.tcl`'s `delay_ahead` repeats the shape of
+  `insert_delay_buffer` in `flow/tree.tcl` (six lines); they differ in which
+  loads move, and were left apart so that route-6 rebuilds as it ran.
 - The unit's measured size is about 67,000 cells against the requirement's
   estimate of about 109,000. The design was neither padded nor cut, and the
   specification gives the measured sizes.
