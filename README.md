@@ -64,8 +64,10 @@ failing test. The planned starting utilizations give these outlines
 | flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; clock reports pass (top clk skew 139.5 ps, slice 100.3 ps, log 74.1 ps at SS); flat timing in func passes, setup +2.8 ps at SS and hold +2.7 ps at FF; in shift its timing passes (hold +2.7 ps at FF) but the session fails on 1,262 unconstrained endpoints, the clock gates' test enables (`runs/own_checks.txt`) | `make own-checks`, route-6 |
 
 The kit's memory views are typical only, so every timing and power figure that
-involves an SRAM is an estimate. The top's IR figures model the partitions as
-current loads at the plan's power per area, not at their own simulated power.
+involves an SRAM is an estimate. The top's early IR run models the partitions as
+current loads at the plan's power per area; its whole run takes their power
+from their Liberty views and its configuration, not from their own simulated
+activity, so both are estimates.
 
 ## Open items
 
