@@ -1,7 +1,13 @@
 source flow/pfu_top/setup.tcl
 
 # ROUTING
-set routing_adjustment 0.25
+# At 0.25 the global route sent the clock nets whose horizontal run lies in
+# the strip under u_log (x 142 to 227 um, y 103.4 to 115.2 um) round the
+# upper arm, 30 to 90 ps slower than the placement estimate that balanced
+# the trees, and one leaf 385 ps slower; setup read -165.7 ps and hold
+# repair failed (route-7, fifth run). At 0.10 those detours went, with no
+# overflow, setup -39.1 ps and hold -31.8 ps before repair (route-7 trial).
+set routing_adjustment 0.10
 # The routed top missed hold by 10.5 ps at FF on scan hops that the global
 # route's repair had passed at a 5 ps margin (route-5).
 set route_hold_margin 20                  ;# ps, at both corners
@@ -22,6 +28,21 @@ proc repair_design {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design_in_mode -slew_margin $::repair_margin -cap_margin $::repair_margin {*}$args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# HOLD-BUFFER ALLOWANCE
+# The shared script lets hold repair add at most 10% of the instances as
+# buffers. With the 0.10 adjustment the top's repair needed over 1,500 and
+# stopped at that limit (RSZ-0060); with 30% it put in 1,627 and the global
+# route ended without overflow (route-7 trial). The partitions keep 10%.
+set route_hold_buffer_percent 30
+rename repair_timing repair_timing_shared
+proc repair_timing {args} {
+  set at [lsearch -exact $args -max_buffer_percent]
+  if {[lsearch -exact $args -hold] >= 0 && $at >= 0} {
+    lset args [expr {$at + 1}] $::route_hold_buffer_percent
+  }
+  repair_timing_shared {*}$args
 }
 
 source flow/route.tcl
