@@ -104,3 +104,25 @@ timing-slvt: $(TIMING_NETLISTS)
 	exit $${status:-0}
 
 timing-checks: timing-slvt timing-clock timing-flat
+
+# BOUNDARY SLACKS
+# Flat setup slack at SS and hold slack at FF through each port group of the
+# budget tables, as the CSV that make budgets reads. RUN names the run, and
+# the CSV is written only when every session passes.
+TIMING_BUDGET_HEADER := partition,mode,group,corner,check,slack_ps,run
+budget_slacks_command = $(call timing_flat_env,$$corner) CORNER=$$corner MODE=$$mode RUN="$(RUN)" \
+  CONSTRAINTS=$(TIMING_CONSTRAINTS) SDC=$(TIMING_CONSTRAINTS)/$(TIMING_TOP)/$$mode.sdc STEM=$$stem \
+  $(TIMING_STA) flow/checks/boundary_slacks.tcl
+
+.PHONY: timing-budget-slacks
+timing-budget-slacks: $(TIMING_SPEFS) $(TIMING_NETLISTS)
+	@[ -n "$(RUN)" ] || { echo "timing-budget-slacks: RUN must name the run, as in RUN=route-8"; exit 1; }
+	@mkdir -p $(TIMING_DIR)/budget_slacks
+	@rm -f $(TIMING_DIR)/budget_slacks.csv
+	@status=0; \
+	$(call timing_sessions,$(TIMING_DIR)/budget_slacks,$(TIMING_TOP),$(budget_slacks_command)) \
+	[ $$status = 0 ] || exit 1; \
+	{ echo $(TIMING_BUDGET_HEADER); \
+	  cat $(patsubst %.line,%.csv,$(call timing_lines,$(TIMING_DIR)/budget_slacks,$(TIMING_TOP))); \
+	} > $(TIMING_DIR)/budget_slacks.csv.tmp && mv $(TIMING_DIR)/budget_slacks.csv.tmp $(TIMING_DIR)/budget_slacks.csv
+	@echo "$(TIMING_DIR)/budget_slacks.csv"
