@@ -180,6 +180,9 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.gds.md5
 runs/$(1)_route.png: $$($(1)_DIR)/final.def flow/lib/picture.py
 	DEF=$$< PNG=$$@ WIDTH=800 klayout -zz -r flow/lib/picture.py > $$($(1)_DIR)/logs/picture.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 
+runs/$(1)_layout.png: $$($(1)_DIR)/final.def flow/lib/floorplan_picture.py
+	DEF=$$< PNG=$$@ WIDTH=1200 VIEW=cells klayout -zz -r flow/lib/floorplan_picture.py > $$($(1)_DIR)/logs/picture_layout.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/picture_layout.log; exit 1; }
+
 runs/$(1)_route.txt: $$($(1)_DIR)/reports/final_ss.txt
 	{ cat $$($(1)_DIR)/reports/final_ss.txt; grep -v "^ " $$($(1)_DIR)/reports/final_ff.txt; \
 	  grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+%" $$($(1)_DIR)/logs/route.log | tail -1 | awk '{print "    grt    overflow " $$$$NF " (total usage " $$$$4 ")"}'; \
@@ -225,6 +228,7 @@ eco-$(1): $$($(1)_DIR)/eco.odb
 route-$(1): $$($(1)_DIR)/final.odb $$($(1)_DIR)/reports/final_ss.txt
 final-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/final_ss.txt
 picture-$(1): runs/$(1)_route.png runs/$(1)_route.txt
+picture-$(1): runs/$(1)_layout.png
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 abstract-$(1): views-$(1)
 signoff-$(1): $(BUILD)/signoff/$(1)-full/report.json
