@@ -97,20 +97,25 @@ The Liberty files hold the data sheet's figures as follows. Constraints and
 delays are flat over the input transitions (5 to 320 ps) and the output load
 (0.72 to 46.08 fF), and only the output transition grows with the load.
 
-======  ===============  ======  ======  ============  =======================  ===========
-Corner  Conditions       Setup   Hold    Output delay  Output transition        Leakage
-======  ===============  ======  ======  ============  =======================  ===========
-SS      0.63 V, 100 C    200 ps  100 ps  600 ps        30 ps to 160 ps          1.89 mW
-TT      0.70 V, 25 C     200 ps  100 ps  375 ps        20 ps to 110 ps          2.10 mW
-FF      0.77 V, 0 C      200 ps  100 ps  150 ps        15 ps to 80 ps           2.31 mW
-======  ===============  ======  ======  ============  =======================  ===========
+======  ===============  ======  ======  ============  =======================
+Corner  Conditions       Setup   Hold    Output delay  Output transition
+======  ===============  ======  ======  ============  =======================
+SS      0.63 V, 100 C    200 ps  100 ps  600 ps        30 ps to 160 ps
+TT      0.70 V, 25 C     200 ps  100 ps  375 ps        20 ps to 110 ps
+FF      0.77 V, 0 C      200 ps  100 ps  150 ps        15 ps to 80 ps
+======  ===============  ======  ======  ============  =======================
 
 - ``enable`` and ``alarm_level[7:0]`` (1.5 fF each) carry ``setup_rising`` and
   ``hold_rising`` arcs to ``clk_sample`` (2.0 fF), rise and fall alike.
 - ``temp_code[9:0]``, ``droop_code[7:0]`` and ``alarm`` carry non-unate
   ``rising_edge`` arcs from ``clk_sample``, rise and fall alike, up to 46.08 fF.
 
-The leakage is the 3 mA at each corner's voltage. Each corner takes one figure
+The Liberty files carry no leakage. The sensor's 3 mA enter the power and IR
+analysis once, as the specification's 2.1 mW for this macro, which sign-off
+adds to each instance. With the same figure in the Liberty as well, the top's
+IR run counted 6 mA and read 11.3 mV (1.61%) on VSS at the sensor (route-8).
+
+Each corner takes one figure
 of the 150 to 600 ps output window. SS takes the slow end for setup and FF the
 fast end for hold, and TT takes the middle for power runs. Hold on the captured
 readings binds at FF's 150 ps.
@@ -151,8 +156,8 @@ LEF                                footprint and pin list, with the pin order,
                                    pitches, M7 signal pins, M8 supply bars and
                                    M1 to M5 obstruction chosen for the top's
                                    floorplan
-Liberty at SS, TT and FF           setup, hold, the output window and the 3 mA, at
-                                   the kit's corner conditions
+Liberty at SS, TT and FF           setup, hold and the output window, at the kit's
+                                   corner conditions
 Behavioural model                  samples only while ``enable`` is 1, ``alarm`` when
                                    ``droop_code`` is at or above ``alarm_level``,
                                    outputs 300 ps after the sample edge and unknown

@@ -72,7 +72,6 @@ library (droop_thermal_sensor_ff) {
     dont_use : true;
     dont_touch : true;
     interface_timing : true;
-    cell_leakage_power : 2310000000;
     pg_pin (VDD_SENSOR) {
       voltage_name : VDD_SENSOR;
       pg_type : primary_power;

@@ -19,8 +19,9 @@ set_layer_rc -layer M9 -resistance 0.01
 
 # LOADS
 # Each partition draws the power of its own sign-off run, and the top's own
-# cells and the sensor (3 mA in its Liberty) take OpenSTA's figure at the
-# default activity. A partition without that figure stops the run.
+# cells take OpenSTA's figure at the default activity. A partition without
+# that figure stops the run. The sensor draws its 3 mA at 0.7 V, which its
+# Liberty leaves to the specification's macro power.
 package require json
 foreach name $partitions {
   set report $::env(PARTITION_SIGNOFF)/$name-full/report.json
@@ -36,6 +37,8 @@ foreach name $partitions {
   }
   puts [format "loads: %s %.1f mW each, from %s" $name [expr {$watts * 1e3}] $report]
 }
+set sensor_power 2.1e-3                   ;# W
+set_pdnsim_inst_power -inst [[lindex [macro_insts $sensor] 0] getName] -power $sensor_power
 report_power
 
 # BUMPS
