@@ -77,9 +77,10 @@ $(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/route.tcl > $(pfu_top_DIR)/logs/route.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route.log; exit 1; }
 
 # Repair of slew, capacitance and hold on the routed database's own
-# parasitics, extracted in a session that saves nothing. Rounds repeat while
-# an extraction finds slew or capacitance misses, at most three repairs, and
-# the count left is printed.
+# parasitics, extracted in a session that saves nothing, and of the resets'
+# removal in shift, found in a session of its own. Rounds repeat while an
+# extraction finds slew or capacitance misses or a reset pin is short of
+# removal, at most three repairs, and the count left is printed.
 $(pfu_top_DIR)/route_fix.odb.md5: $(pfu_top_DIR)/route.odb flow/pfu_top/route_fix.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
@@ -90,9 +91,12 @@ $(pfu_top_DIR)/route_fix.odb: $(pfu_top_DIR)/route_fix.odb.md5
 	  $(pfu_top_ENV) ROUTE_FIX_STEP=extract ROUTE_FIX_INPUT=$$input ROUTE_FIX_ROUND=$$round $(OPENROAD) flow/pfu_top/route_fix.tcl \
 	    > $(pfu_top_DIR)/logs/route_fix_extract_$$round.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_extract_$$round.log; exit 1; }; \
 	  grep "^route fix:" $(pfu_top_DIR)/logs/route_fix_extract_$$round.log | tail -1; \
-	  misses=$$(cat $(pfu_top_DIR)/reports/route_fix_misses.txt); \
+	  $(pfu_top_ENV) ROUTE_FIX_STEP=removal ROUTE_FIX_INPUT=$$input ROUTE_FIX_ROUND=$$round $(OPENROAD) flow/pfu_top/route_fix.tcl \
+	    > $(pfu_top_DIR)/logs/route_fix_removal_$$round.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_removal_$$round.log; exit 1; }; \
+	  grep "^route fix:" $(pfu_top_DIR)/logs/route_fix_removal_$$round.log | tail -1; \
+	  misses=$$(( $$(cat $(pfu_top_DIR)/reports/route_fix_misses.txt) + $$(wc -l < $(pfu_top_DIR)/reports/route_fix_removal.txt) )); \
 	  if [ $$round -gt 1 ] && [ $$misses -eq 0 ]; then break; fi; \
-	  if [ $$round -eq 4 ]; then echo "route fix: $$misses slew and capacitance misses left after three rounds"; break; fi; \
+	  if [ $$round -eq 4 ]; then echo "route fix: $$misses slew, capacitance and removal misses left after three rounds"; break; fi; \
 	  $(pfu_top_ENV) ROUTE_FIX_STEP=repair ROUTE_FIX_INPUT=$$input ROUTE_FIX_ROUND=$$round $(OPENROAD) flow/pfu_top/route_fix.tcl \
 	    > $(pfu_top_DIR)/logs/route_fix_$$round.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_$$round.log; exit 1; }; \
 	  grep "^route fix:" $(pfu_top_DIR)/logs/route_fix_$$round.log | tail -1; \
@@ -154,6 +158,15 @@ $(pfu_top_DIR)/final.gds: $(pfu_top_DIR)/final.gds.md5
 runs/pfu_top_route.png: $(pfu_top_DIR)/final.def flow/lib/picture.py
 	DEF=$< PNG=$@ WIDTH=1200 LEFS="$(abspath $(pfu_top_LEFS))" $(PYTHON_EXE) flow/lib/picture.py > $(pfu_top_DIR)/logs/picture.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/picture.log; exit 1; }
 
+runs/pfu_top_layout.png: $(pfu_top_DIR)/final.def flow/lib/floorplan_picture.py
+	DEF=$< PNG=$@ WIDTH=1200 VIEW=cells LEFS="$(abspath $(pfu_top_LEFS))" $(PYTHON_EXE) flow/lib/floorplan_picture.py > $(pfu_top_DIR)/logs/picture_layout.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/picture_layout.log; exit 1; }
+
+# The pads are drawn from the lists that the IR analysis writes, so
+# ir-early-pfu_top or ir-final-pfu_top runs first.
+pfu_top_BUMPS := $(foreach net,VDD VSS VDD_SENSOR,$(pfu_top_DIR)/reports/bumps_$(net).loc)
+runs/pfu_top_sensor_corner.png: $(pfu_top_DIR)/final.def $(pfu_top_BUMPS) flow/lib/floorplan_picture.py
+	DEF=$< PNG=$@ WIDTH=1200 VIEW=grid BUMPS="$(pfu_top_BUMPS)" LEFS="$(abspath $(pfu_top_LEFS))" $(PYTHON_EXE) flow/lib/floorplan_picture.py > $(pfu_top_DIR)/logs/picture_sensor_corner.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/picture_sensor_corner.log; exit 1; }
+
 runs/pfu_top_route.txt: $(pfu_top_DIR)/reports/final_ss.txt
 	{ cat $(pfu_top_DIR)/reports/final_ss.txt; grep -v "^ " $(pfu_top_DIR)/reports/final_ff.txt; \
 	  grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+%" $(pfu_top_DIR)/logs/route.log | head -1 | awk '{print "    grt    overflow " $$NF " (total usage " $$4 ")"}'; \
@@ -206,6 +219,7 @@ clock-pfu_top: $(pfu_top_DIR)/clock.odb
 route-pfu_top: $(pfu_top_DIR)/final.odb $(pfu_top_DIR)/reports/final_ss.txt
 final-pfu_top: $(pfu_top_DIR)/final.gds $(pfu_top_DIR)/reports/final_ss.txt
 picture-pfu_top: runs/pfu_top_route.png runs/pfu_top_route.txt
+picture-pfu_top: runs/pfu_top_layout.png runs/pfu_top_sensor_corner.png
 ir-early-pfu_top: $(pfu_top_DIR)/reports/ir_early.txt
 ir-final-pfu_top: $(pfu_top_DIR)/reports/ir_final.txt
 

@@ -15,7 +15,7 @@ set fix_hold_margin 5.0                   ;# ps, at both corners
 set fix_threads 4
 set fix_iterations 20
 set fix_attempts 4                        ;# detailed routes, each after DRT-1231
-set routing_adjustment 0.25               ;# as in the route stage
+set routing_adjustment 0.10               ;# as in the route stage
 source flow/pfu_top/setup.tcl
 
 set input $::env(ROUTE_FIX_INPUT)
@@ -38,6 +38,34 @@ proc figures {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# SLEW MISSES
+# Pins over a slew limit: the kit cells' pins by their Liberty, and the
+# partitions' input pins, which have no limit in their Liberty but whose
+# budgets assume a kit driver, by the same figure.
+set library_slew_limit 320                ;# ps, the kit's default_max_transition
+proc slew_miss_pins {target} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [get_pins $name]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins [$inst getName]/*] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $target} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # FIRST SESSION: PARASITICS AND MISSES
 # The misses are counted with the scan case lifted, as repair sees them.
 if {$::env(ROUTE_FIX_STEP) eq "extract"} {
@@ -47,12 +75,100 @@ if {$::env(ROUTE_FIX_STEP) eq "extract"} {
   write_spef $spef
   read_extracted $spef
   unset_case_analysis [get_ports {scan_en test_mode}]
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set partition_misses 0
+  foreach pin [slew_miss_pins $library_slew_limit] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      incr partition_misses
+    }
+  }
+  set misses [expr {[sta::max_slew_violation_count] + $partition_misses + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts "route fix: round $round, $input extracted, [figures]"
+  puts "route fix: round $round, $input extracted, [figures], $partition_misses partition pins over the slew limit"
   set handle [open $build_dir/reports/route_fix_misses.txt w]
   puts $handle $misses
   close $handle
+  exit
+}
+
+# RESET REMOVAL IN SHIFT
+# In shift the resets are clocked inputs. The clk reset synchronizer's flops
+# stand on a leaf 47 ps after the register that sign-off counted the budgets
+# from, and their removal check missed by 18.2 ps at FF (route-8 sign-off).
+# The repair session reads only the functional constraints, which hold rst_n
+# by a false path, so a session of its own reads the shift constraints at FF,
+# the corner of the miss, tries delay buffers ahead of each reset pin that
+# misses, in memory, and lists how many each pin needs. The repair session
+# puts them in next to their flops. The port budgets count from the register
+# nearest the mean arrival, which this session picks from its own corner: on
+# the same pin it read +11.0 ps where sign-off read -18.2 ps, so the margin
+# covers that difference.
+set removal_margin 40.0                   ;# ps
+set removal_buffer BUFx2_ASAP7_75t_L
+set removal_list $build_dir/reports/route_fix_removal.txt
+
+proc delay_ahead_of {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  lassign [[$iterm getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return [$cell findITerm A]
+}
+
+proc removal_slack_ps {pin} {
+  set worst 1.0
+  foreach end [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack])}]
+  }
+  return [expr {$worst * 1e12}]
+}
+
+if {$::env(ROUTE_FIX_STEP) eq "removal"} {
+  open_stage $input ff
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints shift
+  set_propagated_clock [all_clocks]
+  # OpenSTA leaves recovery and removal out unless asked.
+  set ::sta_recovery_removal_checks_enabled 1
+  set trials 0
+  # Names first: the path ends go stale once a buffer goes in.
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $removal_margin] {
+    set name [get_full_name [$end pin]]
+    if {([string match */RESETN $name] || [string match */SETN $name]) && $name ni $names} {
+      lappend names $name
+    }
+  }
+  set needs {}
+  foreach name $names {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set slack [removal_slack_ps [get_pins $name]]
+    set count 0
+    while {$slack < $removal_margin} {
+      if {$count == 6} {
+        error "route fix: $name still at [format %.1f $slack] ps of removal after 6 delay buffers"
+      }
+      set iterm [delay_ahead_of $iterm $removal_buffer route_fix_removal_trial_[incr trials]]
+      incr count
+      set slack [removal_slack_ps [get_pins $name]]
+    }
+    lappend needs [list $name $count]
+    puts [format "route fix: %s needs %d delay buffers for removal in shift, %.1f ps then" $name $count $slack]
+  }
+  set handle [open $removal_list w]
+  foreach need $needs {
+    puts $handle $need
+  }
+  close $handle
+  puts "route fix: round $round, [llength $needs] reset pins short of removal in shift"
   exit
 }
 
@@ -72,11 +188,203 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# The scan enable and test mode are held by case analysis in the functional
-# constraints; their trees are repaired with that case lifted.
+# SLEW ON EXTRACTED WIRES
+# repair_design finds no estimate for the routed wires in this session and
+# falls back on wire load (EST-0027). On the route-8 preview it counted the
+# extraction's 10 misses and changed no cell. Misses are mended here on the
+# extracted wires instead, against a target 10% under the limit, since their
+# nets are routed again. A driver whose own output slew is most of the miss
+# is sized up one drive step a pass. A long wire that a strong driver cannot
+# carry gets repeaters at most 100 um apart on the straight line to its far
+# loads: the scan inputs from the left edge reach slices 2 and 3 over 330 um,
+# and one repeater halfway left 364 ps at the pin (route-8). The scan case is
+# lifted, as in the first session's count.
+set slew_target 288                       ;# ps, 90% of the limit
+set slew_passes 4
+set repeater_spacing 100.0                ;# um
+set repeater_master BUFx4f_ASAP7_75t_L
+
+# The next drive of the same cell family and threshold voltage.
+proc stronger_master {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> family drive fast suffix]} {
+    return NULL
+  }
+  set own_key [expr {$drive + ($fast eq "f" ? 0.5 : 0)}]
+  set best NULL
+  set best_key 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> other_family other other_fast other_suffix]
+          || $other_family ne $family || $other_suffix ne $suffix} {
+        continue
+      }
+      set key [expr {$other + ($other_fast eq "f" ? 0.5 : 0)}]
+      set barred 0
+      foreach pattern $::dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && $key > $own_key && $key < $best_key} {
+        set best $candidate
+        set best_key $key
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A point moved out of any partition, memory or sensor that covers it.
+proc free_point {x y} {
+  set margin [ord::microns_to_dbu 2.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set exits [list \
+      [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+    set core [[ord::get_db_block] getCoreArea]
+    foreach exit [lsort -real -index 0 $exits] {
+      lassign $exit distance exit_x exit_y
+      if {$exit_x > [$core xMin] && $exit_x < [$core xMax] && $exit_y > [$core yMin] && $exit_y < [$core yMax]} {
+        return [free_point $exit_x $exit_y]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc insert_repeaters {net loads master name} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    set box [[$net get1stBTerm] getBBox]
+    set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set from [pin_point $driver]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [pin_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign $from from_x from_y
+  set to_x [expr {$sum_x / [llength $loads]}]
+  set to_y [expr {$sum_y / [llength $loads]}]
+  set length [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set segments [expr {max(2, int(ceil($length / $::repeater_spacing)))}]
+
+  # From the far end back to the driver, each repeater takes the loads of the
+  # one before it.
+  for {set index [expr {$segments - 1}]} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / $segments}]
+    lassign [free_point [expr {round($from_x + ($to_x - $from_x) * $fraction)}] \
+      [expr {round($from_y + ($to_y - $from_y) * $fraction)}]] x y
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set loads [list [$cell findITerm A]]
+    puts [format "route fix: repeater %s_%d on %s at (%.1f, %.1f), %d of %d segments over %.0f um" $name $index \
+      [$net getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $index $segments $length]
+  }
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_max_transition $slew_target [current_design]
+set sized 0
+set repeated_nets 0
+set removal_buffers 0
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+  set done_nets {}
+  set changed_now 0
+  foreach pin [slew_miss_pins $slew_target] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getName] in $done_nets} {
+      continue
+    }
+    lappend done_nets [$net getName]
+
+    # Loads over the target and the driver's own share of the slew.
+    set loads {}
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        if {$slew > $slew_target} {
+          lappend loads $load
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    set own 0.0
+    set stronger NULL
+    if {$driver ne "NULL" && $driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+      set own [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
+      set stronger [stronger_master [[$driver getInst] getMaster]]
+    }
+
+    if {$stronger ne "NULL" && $own >= 0.6 * $worst} {
+      puts "route fix: [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] to [$stronger getName]"
+      replace_cell [[$driver getInst] getName] [$stronger getName]
+      incr sized
+      incr changed_now
+    } elseif {[llength $loads]} {
+      insert_repeaters $net $loads $repeater_master route_fix_repeater_${round}_$repeated_nets
+      incr repeated_nets
+      incr changed_now
+    }
+  }
+  if {$changed_now == 0} {
+    break
+  }
+}
+puts "route fix: $sized drive steps and repeaters on $repeated_nets nets for slew, [llength [slew_miss_pins $slew_target]] pins still over $slew_target ps before routing"
+set_max_transition $library_slew_limit [current_design]
+read_constraints func
+set_propagated_clock [all_clocks]
+
+# Delay buffers for removal in shift, as the session above found them.
+set handle [open $removal_list]
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name count
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  for {set index 0} {$index < $count} {incr index} {
+    set iterm [delay_ahead_of $iterm $removal_buffer route_fix_removal_${round}_[incr removal_buffers]]
+  }
+  puts "route fix: $count delay buffers ahead of $name"
+}
+close $handle
+
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent 5
 
 # Only the new and the resized cells move.
