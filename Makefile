@@ -116,6 +116,8 @@ handoff-commit:
 	mkdir -p handoff/pfu_top
 	cp $(HANDOFF)/pfu_top/pfu_top_func.sdc $(HANDOFF)/pfu_top/pfu_top_shift.sdc handoff/pfu_top/
 
+# The boundary slacks come from make timing-budget-slacks on the flat design.
+BUDGET_SLACKS ?= runs/budget_slacks.csv
 .PHONY: budgets
 budgets: ; mkdir -p $(BUILD) && tclsh flow/checks/budgets.tcl $(BUDGET_SLACKS:%=-slacks %) > $(BUILD)/budgets.rst && mv $(BUILD)/budgets.rst doc/budgets.rst
 

@@ -268,3 +268,13 @@ tree, no routing).
      - \-
      - 1,512 (global route)
      - route_7.rst
+   * - route-8
+     - pfu_top
+     - clock stage to GDS on the route-7 partition views, route_fix with slew mended on the extracted wires and delay buffers for reset removal in shift, 0 router markers; whole sign-off OPEN (29 pass; port skew of one falling-edge flop on the pending list); flat timing -15.0 ps at SS on ``replay1_ready``
+     - +17.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 1,454
+     - route_8.rst
