@@ -35,7 +35,7 @@ ci-views: place-pfu_slice place-pfu_log
 	    DESIGN=$$level BUILD_DIR=$(CI_VIEWS)/$$level STAGE=place VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/lib/abstract.tcl \
 	      > $(CI_VIEWS)/$$level/abstract_$$corner.log 2>&1 || { tail -20 $(CI_VIEWS)/$$level/abstract_$$corner.log; exit 1; }; \
 	  done; \
-	  tclsh flow/supply_pieces.tcl $(CI_VIEWS)/$$level/views/$$level.lef; \
+	  tclsh flow/lib/supply_pieces.tcl $(CI_VIEWS)/$$level/views/$$level.lef; \
 	done
 
 # The top is placed on those views and held to its floorplan and scan targets.
@@ -89,12 +89,12 @@ own-checks: final-pfu_slice final-pfu_log final-pfu_top
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SPEFS := $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$($(level)_SPEF_DIR)/final_$(corner).spef))
 handoff: final-pfu_slice final-pfu_log final-pfu_top views-pfu_slice views-pfu_log views-pfu_top $(HANDOFF_SPEFS)
-	BUILD=$(BUILD) LEVELS="$(LEVELS)" flow/handoff.sh $(HANDOFF)
+	BUILD=$(BUILD) LEVELS="$(LEVELS)" flow/lib/handoff.sh $(HANDOFF)
 
 # Each level's sign-off run holds the committed views to these.
 define handoff_views
-$(BUILD)/$(1)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(wildcard constraints/$(1)/*.sdc) flow/handoff.sh
-	BUILD=$(BUILD) LEVELS=$(1) VIEWS_ONLY=1 flow/handoff.sh $(BUILD)/$(1)/handoff
+$(BUILD)/$(1)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(wildcard constraints/$(1)/*.sdc) flow/lib/handoff.sh
+	BUILD=$(BUILD) LEVELS=$(1) VIEWS_ONLY=1 flow/lib/handoff.sh $(BUILD)/$(1)/handoff
 
 $(BUILD)/signoff/$(1)-full/report.json: $(BUILD)/$(1)/handoff/$(1)/$(1).lef
 endef
@@ -103,7 +103,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # The top's committed constraints need no layout.
 .PHONY: handoff-sdc
 handoff-sdc:
-	BUILD=$(BUILD) LEVELS=pfu_top VIEWS_ONLY=sdc flow/handoff.sh $(BUILD)/handoff-sdc
+	BUILD=$(BUILD) LEVELS=pfu_top VIEWS_ONLY=sdc flow/lib/handoff.sh $(BUILD)/handoff-sdc
 	mkdir -p handoff/pfu_top
 	cp $(BUILD)/handoff-sdc/pfu_top/pfu_top_func.sdc $(BUILD)/handoff-sdc/pfu_top/pfu_top_shift.sdc handoff/pfu_top/
 

@@ -55,6 +55,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# SETUP SCRIPTS
+# Named one by one, as the library also holds the stage scripts that each
+# rule lists itself.
+SETUP_LIB_TCL := $(addprefix flow/lib/,abstract.tcl platform.tcl reports.tcl scan.tcl stage.tcl)
+
 # PARTITION RULES
 define partition
 DESIGN_JSON_$(1) := designs/$(1).json
@@ -64,11 +69,10 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_RTL := $$(foreach file,$$(shell jq -r '.files[]' $$(DESIGN_JSON_$(1))),$$(sort $$(wildcard $$(file))))
 $(1)_MACROS := $$(shell jq -r '.macros[]' $$(DESIGN_JSON_$(1)))
 $(1)_PERIOD := $$(shell jq -r '.clocks[0].period_ns * 1000' $$(DESIGN_JSON_$(1)))
-$(1)_LIB_TCL := $$(sort $$(wildcard flow/lib/*.tcl))
-$(1)_SETUP := flow/$(1)/setup.tcl flow/scan.tcl $$($(1)_LIB_TCL)
+$(1)_SETUP := flow/$(1)/setup.tcl $(SETUP_LIB_TCL)
 $(1)_ENV := DESIGN=$(1) BUILD_DIR=$$($(1)_DIR)
 
-$$($(1)_DIR)/synth.v.md5: $$($(1)_RTL) $$(DESIGN_JSON_$(1)) flow/synth.tcl $(SYNTH_CELL_LIBS) FORCE
+$$($(1)_DIR)/synth.v.md5: $$($(1)_RTL) $$(DESIGN_JSON_$(1)) flow/lib/synth.tcl $(SYNTH_CELL_LIBS) FORCE
 	$$(call stamp,$$($(1)_MACROS) $$(SYNTH_CLOCK_GATING_$(1)) $$(SYNTH_GATE_MIN_FLOPS_$(1)) $$($(1)_PERIOD) $(DONT_USE_CELLS) $(ABC_DRIVER_CELL) $(ABC_LOAD_IN_FF))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.v.md5
@@ -77,7 +81,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.v.md5
 	SYNTH_FILES="$$($(1)_RTL)" SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)" \
 	SYNTH_CLOCK_GATING=$$(SYNTH_CLOCK_GATING_$(1)) SYNTH_GATE_MIN_FLOPS=$$(SYNTH_GATE_MIN_FLOPS_$(1)) \
-	$(YOSYS) -c flow/synth.tcl > $$($(1)_DIR)/logs/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/synth.log; exit 1; }
+	$(YOSYS) -c flow/lib/synth.tcl > $$($(1)_DIR)/logs/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/synth.log; exit 1; }
 	@grep -A40 "^=== $(1) ===" $$($(1)_DIR)/synth.stat.txt | grep -E "cells|Chip area" | head -3
 
 $$($(1)_DIR)/floorplan.odb.md5: $$($(1)_DIR)/synth.v flow/$(1)/floorplan.tcl $$($(1)_SETUP) FORCE
@@ -87,74 +91,67 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.odb.md5
 	@mkdir -p $$($(1)_DIR)/logs
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/floorplan.tcl > $$($(1)_DIR)/logs/floorplan.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/floorplan.log; exit 1; }
 
-$$($(1)_DIR)/pdn.odb.md5: $$($(1)_DIR)/floorplan.odb flow/$(1)/pdn.tcl flow/pdn.tcl $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/pdn.odb.md5: $$($(1)_DIR)/floorplan.odb flow/$(1)/pdn.tcl flow/lib/pdn.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/pdn.odb: $$($(1)_DIR)/pdn.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/pdn.tcl > $$($(1)_DIR)/logs/pdn.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/pdn.log; exit 1; }
 
-$$($(1)_DIR)/place.odb.md5: $$($(1)_DIR)/pdn.odb flow/$(1)/place.tcl flow/place.tcl flow/ties.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/place.odb.md5: $$($(1)_DIR)/pdn.odb flow/$(1)/place.tcl flow/lib/place.tcl flow/lib/ties.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/place.tcl > $$($(1)_DIR)/logs/place.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/place.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/place.summary.txt
 
-$$($(1)_DIR)/clock.odb.md5: $$($(1)_DIR)/place.odb flow/$(1)/clock.tcl flow/tree.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/clock.odb.md5: $$($(1)_DIR)/place.odb flow/$(1)/clock.tcl flow/lib/tree.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/clock.odb: $$($(1)_DIR)/clock.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/clock.tcl > $$($(1)_DIR)/logs/clock.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/clock.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/clock.summary.txt $$($(1)_DIR)/reports/clock.latency.txt
 
-$$($(1)_DIR)/eco.odb.md5: $$($(1)_DIR)/clock.odb flow/$(1)/eco.tcl flow/eco.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
-	$$(call stamp,)
-
-$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.odb.md5
-	$$($(1)_ENV) $(OPENROAD) flow/$(1)/eco.tcl > $$($(1)_DIR)/logs/eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/eco.log; exit 1; }
-	@cat $$($(1)_DIR)/reports/eco.summary.txt $$($(1)_DIR)/reports/eco.latency.txt
-
 # ROUTING AND FILL
 # Routing ends in route.odb, and fill, the DEF and the netlist follow in a
 # session of their own. The routed timing is then read one corner a session
 # on extracted parasitics.
-$$($(1)_DIR)/route.odb.md5: $$($(1)_DIR)/clock.odb flow/$(1)/route.tcl flow/route.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/route.odb.md5: $$($(1)_DIR)/clock.odb flow/$(1)/route.tcl flow/lib/route.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route.log; exit 1; }
 
 # The router's last markers are mended on the routed database.
-$$($(1)_DIR)/route_drc.odb.md5: $$($(1)_DIR)/route.odb flow/route_eco.tcl $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/route_drc.odb.md5: $$($(1)_DIR)/route.odb flow/lib/route_eco.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/route_drc.odb: $$($(1)_DIR)/route_drc.odb.md5
-	$$($(1)_ENV) $(OPENROAD) flow/route_eco.tcl > $$($(1)_DIR)/logs/route_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_eco.log; exit 1; }
+	$$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl > $$($(1)_DIR)/logs/route_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_eco.log; exit 1; }
 	@grep "^route eco:" $$($(1)_DIR)/logs/route_eco.log | tail -1
 
 # Then the timing ECO, in a session that reads the SPEF written above.
-$$($(1)_DIR)/route_eco.odb.md5: $$($(1)_DIR)/route_drc.odb flow/timing_eco.tcl $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/route_eco.odb.md5: $$($(1)_DIR)/route_drc.odb flow/$(1)/eco.tcl flow/lib/timing_eco.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/route_eco.odb: $$($(1)_DIR)/route_eco.odb.md5
-	$$($(1)_ENV) $(OPENROAD) flow/timing_eco.tcl > $$($(1)_DIR)/logs/timing_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/timing_eco.log; exit 1; }
+	$$($(1)_ENV) $(OPENROAD) flow/$(1)/eco.tcl > $$($(1)_DIR)/logs/timing_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/timing_eco.log; exit 1; }
 	@grep "^timing eco:" $$($(1)_DIR)/logs/timing_eco.log | head -1
 
-$$($(1)_DIR)/final.odb.md5: $$($(1)_DIR)/route_eco.odb flow/finish.tcl flow/ties.tcl $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/final.odb.md5: $$($(1)_DIR)/route_eco.odb flow/lib/finish.tcl flow/lib/ties.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.odb.md5
-	$$($(1)_ENV) $(OPENROAD) flow/finish.tcl > $$($(1)_DIR)/logs/finish.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/finish.log; exit 1; }
+	$$($(1)_ENV) $(OPENROAD) flow/lib/finish.tcl > $$($(1)_DIR)/logs/finish.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/finish.log; exit 1; }
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb ;
 
 # The routed timing, one corner a session on extracted parasitics.
-$$($(1)_DIR)/reports/final_ss.txt.md5: $$($(1)_DIR)/final.odb flow/report.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/reports/final_ss.txt.md5: $$($(1)_DIR)/final.odb flow/lib/report.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/reports/final_ss.txt: $$($(1)_DIR)/reports/final_ss.txt.md5
 	for corner in ss ff; do \
-	  $$($(1)_ENV) REPORT_CORNER=$$$$corner $(OPENROAD) flow/report.tcl \
+	  $$($(1)_ENV) REPORT_CORNER=$$$$corner $(OPENROAD) flow/lib/report.tcl \
 	    > $$($(1)_DIR)/logs/report_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/report_$$$$corner.log; exit 1; }; \
 	done
 	@cat $$($(1)_DIR)/reports/final_ss.txt $$($(1)_DIR)/reports/final_ff.txt
@@ -191,7 +188,7 @@ runs/$(1)_route.txt: $$($(1)_DIR)/reports/final_ss.txt
 # VIEWS
 # LEF and Liberty of the routed partition for the top, one corner a session,
 # with its supply pins in pieces for the top's IR analysis.
-$$($(1)_DIR)/views/$(1).lef.md5: $$($(1)_DIR)/final.odb flow/lib/abstract.tcl flow/supply_pieces.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/views/$(1).lef.md5: $$($(1)_DIR)/final.odb flow/lib/abstract.tcl flow/lib/supply_pieces.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1).lef.md5
@@ -201,7 +198,7 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1).lef.md5
 	  $$($(1)_ENV) STAGE=final VIEW_CORNER=$$$$corner $(OPENROAD) flow/lib/abstract.tcl \
 	    > $$($(1)_DIR)/logs/abstract_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
-	tclsh flow/supply_pieces.tcl $$@
+	tclsh flow/lib/supply_pieces.tcl $$@
 
 # SIGN-OFF
 # The whole run reads the RTL, the bench, the constraints, the layout and the
@@ -218,13 +215,12 @@ $(BUILD)/signoff/$(1)-full/report.json: $(BUILD)/signoff/$(1)-full.inputs.md5
 	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)-full -j $(THREADS) $(RECORD) > $(BUILD)/signoff/$(1)-full.log 2>&1 || { tail -40 $(BUILD)/signoff/$(1)-full.log; exit 1; }
 	@tail -3 $(BUILD)/signoff/$(1)-full.log
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) eco-$(1) route-$(1) final-$(1) picture-$(1) views-$(1) abstract-$(1) signoff-$(1) check-$(1) early-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) picture-$(1) views-$(1) abstract-$(1) signoff-$(1) check-$(1) early-$(1) clean-$(1)
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/floorplan.odb
 pdn-$(1): $$($(1)_DIR)/pdn.odb
 place-$(1): $$($(1)_DIR)/place.odb
 clock-$(1): $$($(1)_DIR)/clock.odb
-eco-$(1): $$($(1)_DIR)/eco.odb
 route-$(1): $$($(1)_DIR)/final.odb $$($(1)_DIR)/reports/final_ss.txt
 final-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/final_ss.txt
 picture-$(1): runs/$(1)_route.png runs/$(1)_route.txt

@@ -1,3 +1,3 @@
 source flow/pfu_log/setup.tcl
 
-source flow/pdn.tcl
+source flow/lib/pdn.tcl

@@ -7,4 +7,4 @@ set route_hold_margin 5                   ;# ps, at both corners
 set route_iterations 6
 set route_threads 4
 
-source flow/route.tcl
+source flow/lib/route.tcl

@@ -1,5 +1,5 @@
 source flow/pfu_slice/setup.tcl
-source flow/tree.tcl
+source flow/lib/tree.tcl
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_SL

@@ -1,3 +1,3 @@
 source flow/pfu_slice/setup.tcl
 
-source flow/pdn.tcl
+source flow/lib/pdn.tcl

@@ -1,3 +1,3 @@
 source flow/pfu_slice/setup.tcl
 
-source flow/place.tcl
+source flow/lib/place.tcl

@@ -10,4 +10,4 @@ set route_hold_margin 5                   ;# ps, at both corners
 set route_iterations 6                    ;# last pass index: passes 0 to 6
 set route_threads 8
 
-source flow/route.tcl
+source flow/lib/route.tcl

@@ -1,5 +1,5 @@
 source flow/pfu_top/setup.tcl
-source flow/tree.tcl
+source flow/lib/tree.tcl
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -381,22 +381,6 @@ proc group_arrival_ps {iterms corner} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc delay_ahead {inst master name} {
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  lassign [$inst getLocation] x y
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  $input disconnect
-  $input connect $output
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $output
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
-
 set port_balance {}
 set registers_mean [clock_mean_ps ss]
 foreach group $port_group_buffers {
@@ -407,9 +391,10 @@ foreach group $port_group_buffers {
     if {$padded >= 16} {
       error [format "clock: port group %s still at %.1f ps against registers at %.1f ps" [$buffer getName] $arrival $registers_mean]
     }
-    delay_ahead $buffer $branch_delay [$buffer getName]_delay_$padded
+    set input [$buffer findITerm A]
+    insert_delay_buffer [$input getNet] $branch_delay [$buffer getName]_delay_$padded \
+      {*}[$buffer getLocation] [list $input]
     incr padded
-    estimate_parasitics -placement
     set arrival [group_arrival_ps $iterms ss]
     set registers_mean [clock_mean_ps ss]
   }

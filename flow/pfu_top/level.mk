@@ -7,8 +7,7 @@ pfu_top_RTL := $(sort $(wildcard rtl/*.v))
 pfu_top_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 pfu_top_BLACKBOXES := pfu_slice pfu_log
 pfu_top_PARTITION_MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_64x256   # read only to elaborate the partitions
-pfu_top_LIB_TCL := $(sort $(wildcard flow/lib/*.tcl))
-pfu_top_SETUP := flow/pfu_top/setup.tcl flow/pfu_top/scan.tcl $(pfu_top_LIB_TCL) flow/scan.tcl
+pfu_top_SETUP := flow/pfu_top/setup.tcl flow/pfu_top/scan.tcl $(SETUP_LIB_TCL)
 PARTITION_VIEWS ?= $(BUILD)
 pfu_top_ENV := DESIGN=pfu_top BUILD_DIR=$(pfu_top_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS)
 # Partition files are named one by one: a pattern such as pfu_* would take the
@@ -17,7 +16,7 @@ pfu_top_ENV := DESIGN=pfu_top BUILD_DIR=$(pfu_top_DIR) PARTITION_VIEWS=$(PARTITI
 pfu_top_SDC := constraints/pfu_top/func.sdc constraints/pfu_top/shift.sdc
 pfu_top_SENSOR := views/droop_thermal_sensor.lef $(wildcard views/droop_thermal_sensor_*.lib)
 
-$(pfu_top_DIR)/synth.v.md5: $(pfu_top_RTL) design.json flow/synth.tcl flow/flow.mk flow/pfu_top/level.mk $(SYNTH_CELL_LIBS) FORCE
+$(pfu_top_DIR)/synth.v.md5: $(pfu_top_RTL) design.json flow/lib/synth.tcl flow/flow.mk flow/pfu_top/level.mk $(SYNTH_CELL_LIBS) FORCE
 	$(call stamp,$(pfu_top_BLACKBOXES))
 
 $(pfu_top_DIR)/synth.v: $(pfu_top_DIR)/synth.v.md5
@@ -25,7 +24,7 @@ $(pfu_top_DIR)/synth.v: $(pfu_top_DIR)/synth.v.md5
 	DESIGN=pfu_top DONT_USE_CELLS="$(pfu_top_DONT_USE)" SYNTH_OUTPUT=$@ CLOCK_PERIOD=1000 \
 	SYNTH_FILES="$(pfu_top_RTL)" SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(foreach macro,$(pfu_top_PARTITION_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	SYNTH_BLACKBOXES="$(pfu_top_BLACKBOXES)" SYNTH_CLOCK_GATING=1 SYNTH_GATE_MIN_FLOPS=8 \
-	$(YOSYS) -c flow/synth.tcl > $(pfu_top_DIR)/logs/synth.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/synth.log; exit 1; }
+	$(YOSYS) -c flow/lib/synth.tcl > $(pfu_top_DIR)/logs/synth.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/synth.log; exit 1; }
 	@grep -A40 "^=== pfu_top ===" $(pfu_top_DIR)/synth.stat.txt | grep -E "cells|Chip area" | head -3
 
 $(pfu_top_DIR)/floorplan.odb.md5: $(pfu_top_DIR)/synth.v flow/pfu_top/floorplan.tcl $(pfu_top_SETUP) $(pfu_top_SENSOR) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/*.lef $(PARTITION_VIEWS)/$(name)/views/*.lib)) FORCE
@@ -41,7 +40,7 @@ $(pfu_top_DIR)/pdn.odb.md5: $(pfu_top_DIR)/floorplan.odb flow/pfu_top/pdn.tcl $(
 $(pfu_top_DIR)/pdn.odb: $(pfu_top_DIR)/pdn.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/pdn.tcl > $(pfu_top_DIR)/logs/pdn.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/pdn.log; exit 1; }
 
-$(pfu_top_DIR)/place.odb.md5: $(pfu_top_DIR)/pdn.odb flow/pfu_top/place.tcl flow/ties.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/place.odb.md5: $(pfu_top_DIR)/pdn.odb flow/pfu_top/place.tcl flow/lib/ties.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/place.odb: $(pfu_top_DIR)/place.odb.md5
@@ -60,7 +59,7 @@ $(pfu_top_DIR)/reports/ir_final.txt: $(pfu_top_DIR)/final.odb flow/pfu_top/ir_se
 	$(pfu_top_ENV) PARTITION_SIGNOFF=$(BUILD)/signoff IR_STAGE=final $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_final.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_final.log; exit 1; }
 	@cat $@
 
-$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/reports/final_ss.txt)) FORCE
+$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/lib/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/reports/final_ss.txt)) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/clock.odb: $(pfu_top_DIR)/clock.odb.md5
@@ -70,7 +69,7 @@ $(pfu_top_DIR)/clock.odb: $(pfu_top_DIR)/clock.odb.md5
 # ROUTING, FILL AND REPORTS
 # The partitions' shared scripts serve the top: its setup opens a stage with
 # the partitions' and the sensor's views.
-$(pfu_top_DIR)/route.odb.md5: $(pfu_top_DIR)/clock.odb flow/pfu_top/route.tcl flow/route.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/route.odb.md5: $(pfu_top_DIR)/clock.odb flow/pfu_top/route.tcl flow/lib/route.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
@@ -103,33 +102,33 @@ $(pfu_top_DIR)/route_fix.odb: $(pfu_top_DIR)/route_fix.odb.md5
 	  input=route_fix; \
 	done
 
-$(pfu_top_DIR)/route_drc.odb.md5: $(pfu_top_DIR)/route_fix.odb flow/route_eco.tcl $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/route_drc.odb.md5: $(pfu_top_DIR)/route_fix.odb flow/lib/route_eco.tcl $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/route_drc.odb: $(pfu_top_DIR)/route_drc.odb.md5
-	$(pfu_top_ENV) ECO_INPUT=route_fix $(OPENROAD) flow/route_eco.tcl > $(pfu_top_DIR)/logs/route_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_eco.log; exit 1; }
+	$(pfu_top_ENV) ECO_INPUT=route_fix $(OPENROAD) flow/lib/route_eco.tcl > $(pfu_top_DIR)/logs/route_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_eco.log; exit 1; }
 	@grep "^route eco:" $(pfu_top_DIR)/logs/route_eco.log | tail -1
 
 # Then the timing ECO, in a session that reads the SPEF written above.
-$(pfu_top_DIR)/route_eco.odb.md5: $(pfu_top_DIR)/route_drc.odb flow/timing_eco.tcl $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/route_eco.odb.md5: $(pfu_top_DIR)/route_drc.odb flow/pfu_top/eco.tcl flow/lib/timing_eco.tcl $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/route_eco.odb: $(pfu_top_DIR)/route_eco.odb.md5
-	$(pfu_top_ENV) $(OPENROAD) flow/timing_eco.tcl > $(pfu_top_DIR)/logs/timing_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/timing_eco.log; exit 1; }
+	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/eco.tcl > $(pfu_top_DIR)/logs/timing_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/timing_eco.log; exit 1; }
 	@grep "^timing eco:" $(pfu_top_DIR)/logs/timing_eco.log | head -1
 
-$(pfu_top_DIR)/final.odb.md5: $(pfu_top_DIR)/route_eco.odb flow/finish.tcl flow/ties.tcl $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/final.odb.md5: $(pfu_top_DIR)/route_eco.odb flow/lib/finish.tcl flow/lib/ties.tcl $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/final.odb: $(pfu_top_DIR)/final.odb.md5
-	$(pfu_top_ENV) $(OPENROAD) flow/finish.tcl > $(pfu_top_DIR)/logs/finish.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/finish.log; exit 1; }
+	$(pfu_top_ENV) $(OPENROAD) flow/lib/finish.tcl > $(pfu_top_DIR)/logs/finish.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/finish.log; exit 1; }
 
-$(pfu_top_DIR)/reports/final_ss.txt.md5: $(pfu_top_DIR)/final.odb flow/report.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/reports/final_ss.txt.md5: $(pfu_top_DIR)/final.odb flow/lib/report.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/reports/final_ss.txt: $(pfu_top_DIR)/reports/final_ss.txt.md5
 	for corner in ss ff; do \
-	  $(pfu_top_ENV) REPORT_CORNER=$$corner $(OPENROAD) flow/report.tcl \
+	  $(pfu_top_ENV) REPORT_CORNER=$$corner $(OPENROAD) flow/lib/report.tcl \
 	    > $(pfu_top_DIR)/logs/report_$$corner.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/report_$$corner.log; exit 1; }; \
 	done
 	@cat $(pfu_top_DIR)/reports/final_ss.txt $(pfu_top_DIR)/reports/final_ff.txt

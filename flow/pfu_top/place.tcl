@@ -70,7 +70,7 @@ foreach name {test_mode scan_en} {
 }
 
 # CONSTANT OUTPUTS
-source flow/ties.tcl
+source flow/lib/ties.tcl
 split_tied_ports
 check_port_nets
 

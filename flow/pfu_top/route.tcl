@@ -45,4 +45,4 @@ proc repair_timing {args} {
   repair_timing_shared {*}$args
 }
 
-source flow/route.tcl
+source flow/lib/route.tcl

@@ -1,7 +1,7 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/reports.tcl
-source flow/scan.tcl
+source flow/lib/scan.tcl
 source flow/pfu_top/scan.tcl
 
 # LEVEL

@@ -15,7 +15,7 @@ scan_stitch $scan_in $scan_out
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # CONSTANT OUTPUTS
-source flow/ties.tcl
+source flow/lib/ties.tcl
 split_tied_ports
 check_port_nets
 

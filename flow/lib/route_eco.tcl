@@ -5,8 +5,8 @@
 # so a marker against the grid moves the signal wire. A route with no markers
 # passes through unchanged. The thread count is pinned, so a run repeats.
 # The database is saved before the wires are extracted, since extraction drops
-# the router's patches; the SPEF serves the timing ECO (flow/timing_eco.tcl),
-# a session of its own that never extracts.
+# the router's patches; the SPEF serves the timing ECO
+# (flow/lib/timing_eco.tcl), a session of its own that never extracts.
 set eco_threads 4
 set eco_iterations 10
 source flow/$::env(DESIGN)/setup.tcl

@@ -25,7 +25,7 @@ foreach port [$block getBTerms] {
   }
 }
 
-source flow/ties.tcl
+source flow/lib/ties.tcl
 check_port_nets
 
 save_stage final

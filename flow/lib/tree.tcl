@@ -100,17 +100,23 @@ proc hang_macro_clocks {detached buffer} {
 }
 
 # DELAY BUFFERS
-# A buffer that takes over every load of a clock net, placed at a point.
-proc insert_delay_buffer {net buffer name x y} {
+# A buffer placed at a point that takes over the given loads of a clock net,
+# or every load when none is given.
+proc insert_delay_buffer {net buffer name x y {loads {}}} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
+  if {$loads eq {}} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output

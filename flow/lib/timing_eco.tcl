@@ -1,11 +1,7 @@
 # TIMING ECO
 # The second session of the routing ECO stage. It opens the database that
-# flow/route_eco.tcl saved and reads the SPEF that it extracted there, and
+# flow/lib/route_eco.tcl saved and reads the SPEF that it extracted there, and
 # extracts nothing itself, since extraction drops the router's patches.
-set eco_setup_margin 5.0                  ;# ps at SS
-set eco_hold_margin 3.0                   ;# ps at FF that a swap may not cross
-set eco_slvt_share 20.0                   ;# percent of cells, below the 25% limit
-source flow/$::env(DESIGN)/setup.tcl
 
 # On the wires as extracted, each setup path under the margin at SS gets the
 # SLVT twin of every LVT cell on it but the hold buffers. A twin has the same

@@ -132,9 +132,13 @@ Other open items:
   `BUFx12f_ASAP7_75t_L`, whose layout in the top's stream differs from the
   one merged before it, and copied it under a name of its own
   (`pfu_top_BUFx12f_ASAP7_75t_L`); the cause has not been traced.
-- `flow/pfu_top/clock.tcl`'s `delay_ahead` repeats the shape of
-  `insert_delay_buffer` in `flow/tree.tcl` (six lines); they differ in which
-  loads move, and were left apart so that the partitions rebuild as they ran.
+- The shared scripts now sit in `flow/lib/`, each level's routed-database
+  timing ECO in its own `eco.tcl`, and the tree script's `insert_delay_buffer`
+  serves the top's clock script too. Both partitions rebuilt from the moved
+  scripts byte-identical to route-7 in every stage; the top has not been
+  rebuilt on them, and route-8's figures come from the scripts before the
+  move (commit a40a4fd). `route_fix`'s reset delay buffers use a procedure
+  of their own, since they go on signal nets of a routed database.
 - The unit's measured size is about 67,000 cells against the requirement's
   estimate of about 109,000. The design was neither padded nor cut, and the
   specification gives the measured sizes.
@@ -168,7 +172,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. `make mode
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/` | the self-checking bench, the reference model and the Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library and each level's setup, floorplan, power grid, placement, clock and ECO scripts |
+| `flow/` | the make rules, the Tcl flow library (`flow/lib/`), a folder per level with its setup, floorplan, power grid, placement, clock, routing and ECO scripts, and the project's own checks (`flow/checks/`) |
 | `views/` | the sensor's LEF, Liberty and model, and models of the kit memories |
 | `handoff/` | the partitions' LEF and Liberty views and the top's SDC, as `make handoff` writes them (`make handoff-sdc` for the SDC alone) |
 | `signoff/` | sign-off configurations and the specification's limits |
