@@ -162,6 +162,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. `make mode
 | `make handoff-commit` | copies the partitions' LEF and Liberty and the top's SDC from the last hand-off into `handoff/`, where each level's sign-off run compares them with the ones just built |
 | `make own-checks` | the checks that `signoff` does not make: partition floorplans, the top's floorplan and keep-out on the routed database, IR at the sensor's pins, four-state simulation, scan shift simulation of every chain, SLVT share, clock insertion and skew, flat timing at SS and FF in both modes |
 | `make place-pfu_slice`, `make final-pfu_log`, `make final-pfu_top` | a level through placement, or to GDS, under `build/` |
+| `make timing-budget-slacks RUN=NAME`, `make budgets` | the flat boundary slacks of every port group at SS and FF into `build/checks/budget_slacks.csv`, and `doc/budgets.rst` from the constraints and `runs/budget_slacks.csv` |
+| `make picture-pfu_top` (and each partition) | the layout pictures in `runs/`: the full layout, the cells and macros with names, and the top's grid at the sensor corner |
 | `make fourstate` | four-state Icarus check of the control outputs after reset |
 | `make model`, `make model-variants` | the Murphi protocol models, and the earlier rules that must fail |
 
