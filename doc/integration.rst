@@ -269,19 +269,19 @@ Liberty carries the measured latency at each corner.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion delay (route-6)
+   * - ``clk`` insertion delay (route-8)
      - SS
      - FF
    * - Port and top registers, mean
-     - 372 ps
-     - 256 ps
+     - 343.6 ps
+     - 233.9 ps
    * - All sinks, first to last
-     - 297 to 437 ps
-     - 199 to 311 ps
+     - 275.9 to 434.5 ps
+     - 190.3 to 302.2 ps
 
-The SS mean is the clock stage's balance point, and the ranges are the flat
-clock report on the routed top (``make own-checks``). The FF mean is that
-report's mean over all sinks.
+The means are sign-off's mean arrival over the top's registers, from which
+the port budgets count, and the ranges are the flat clock report on the
+routed top (``make own-checks``).
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of
@@ -438,14 +438,15 @@ to the second pad, where an M8 bar across the pad's lower edge joins them. The
 VSS straps run down to the VSS pad below the sensor. The block's ``VDD_SENSOR``
 pins are the pieces of those straps under the two pads (*Droop and thermal
 sensor*, section Supply). At 3 mA the path from a bump to the sensor's pins must
-stay under 2.3 ohm, and the second pad alone gives 2.03 ohm (route-6).
+stay under 2.3 ohm, and the second pad alone gives 2.03 ohm (route-8).
 
 The bump pitch and strap widths are set by the early IR run of the top grid. The
 specification limits static IR drop to 2% per rail and to 1% at the sensor's
 supply pins, and we share the 2% as 0.5% inside each partition and 1.5% at the
-top. The chip's package and bump network are outside that figure. The measured
-drops, with the figure that sign-off still holds open on route-6's routed top, are
-in *Page-fault unit plan*, section Power and IR.
+top. The chip's package and bump network are outside that figure. On the
+routed top (route-8) sign-off reads 1.02% on the worst rail, and the sensor's
+pins see 0.00% on ``VDD_SENSOR`` and 0.90% on VSS. The earlier figures are in
+*Page-fault unit plan*, section Power and IR.
 
 Test
 ----
