@@ -75,6 +75,19 @@ current loads at the plan's power per area; its whole run takes their power
 from their Liberty views and its configuration, not from their own simulated
 activity, so both are estimates.
 
+## Layout pictures
+
+All from run route-8's top and the route-7 partitions, made by
+`make picture-pfu_top`, `make picture-pfu_slice` and `make picture-pfu_log`.
+
+![pfu_slice: the four register files on the left and right edges, the tracker's memory at the bottom](runs/pfu_slice_layout.png)
+
+![pfu_log: the filter's two memories on the left, the staging memory at the top right](runs/pfu_log_layout.png)
+
+![The top's M7 to M9 straps of VDD, VSS and VDD_SENSOR at the sensor corner, with the sensor's pads](runs/pfu_top_sensor_corner.png)
+
+![The routed top with every layer, the M8 and M9 grid over all](runs/pfu_top_route.png)
+
 ## Open items
 
 The top's route-8 sign-off and own checks leave two misses, both from its
