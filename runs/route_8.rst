@@ -161,6 +161,14 @@ top's registers stand 23.6 ps before the partitions' registers at SS
 same offset put two hold buffers on each ``replay_ready`` input. The other sessions pass: shift at SS, and both
 modes at FF (hold +2.7 ps).
 
+Three more draws of the top's DRC windows (``signoff run ... --only drc
+--seed 1``, ``2`` and ``3``, 212 windows each) passed with no judged marker,
+and 183,402, 184,518 and 171,402 markers of rules that stock blocks break
+too. ``flow/checks/drc_windows.py`` could not map them onto the die's grid:
+window 173 of seed 1 fits one 10 um cell with no shape outside it and
+another with 96, under its 100-shape rule, so the script stops. How many of
+the 1,058 windows the four draws cover together is therefore not known.
+
 The flat boundary slacks of every port group are in ``doc/budgets.rst``
 (``runs/budget_slacks.csv``, from ``make timing-budget-slacks RUN=route-8``).
 

@@ -132,8 +132,10 @@ Other open items:
   log's window 6, and the slice's windows 0, 1, 10 to 13, 16, 21 to 24, 27,
   32, 33, 43, 54, 55, 65, 66, 76, 77, 87, 88, 97, 98 and 106 to 108 (numbered
   by row from the lower left), which hold filler, taps and at most 20 logic
-  cells each. The top's deck drew 212 of its 1,058 windows (route-8), and
-  the other 846 were never drawn.
+  cells each. The top's deck drew 212 of its 1,058 windows in the whole run
+  and in three more draws (route-8), all without a judged marker; the
+  windows script could not map the top's draws onto its grid, so their
+  coverage together is not known (`runs/route_8.rst`).
 - Mutant survivors: in the top's draw `log_filter`'s kept-way flag, which
   holds the design's value in every cycle where it is read, and the log's
   upper timestamp half, which shows only after 2^32 cycles; in the log's own
