@@ -92,6 +92,52 @@ foreach iterm $port_pins {
 }
 puts "clock: [llength $port_pins] port registers off the register tree"
 
+# LONE UNGATED REGISTERS
+# One ungated register far from the others stretched the ungated tree over
+# the log: u_command_station0.done_q_reg at x = 62 um, the other 311 from
+# x = 186 to 263 um. The tree's root stood at the log's left edge, two of
+# its level-2 nets crossed the log in 50 to 62 ps, and done_q came 67.6 ps
+# at FF before the skid register that it feeds in the chain (route-8).
+# Ungated registers outside the largest group along x leave the tree for the
+# port branch, in groups of their own.
+set lone_gap 40.0                         ;# um along x that starts a new group
+
+proc lone_registers {clk_net gap} {
+  set entries {}
+  foreach iterm [$clk_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend entries [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set groups {}
+  set members {}
+  foreach entry [lsort -real -index 1 $entries] {
+    if {[llength $members] && [lindex $entry 1] - [lindex $members end 1] > $gap} {
+      lappend groups $members
+      set members {}
+    }
+    lappend members $entry
+  }
+  if {[llength $members]} {
+    lappend groups $members
+  }
+  set largest [lindex [lsort -integer -decreasing -index 1 [lmap group $groups {list $group [llength $group]}]] 0 0]
+  set lone {}
+  foreach group $groups {
+    if {$group ne $largest} {
+      lappend lone {*}$group
+    }
+  }
+  return $lone
+}
+
+set lone_entries [lone_registers $clk_net $lone_gap]
+foreach entry $lone_entries {
+  [lindex $entry 0] disconnect
+  puts [format "clock: %s at x = %.1f um off the ungated tree" [[[lindex $entry 0] getInst] getName] [lindex $entry 1]]
+}
+
 # SENSOR CLOCK
 # The sample gate drives the sensor's clock pin alone, a pin the tree
 # builder can't time (CTS-0179), so it is off the net while the trees are
@@ -233,6 +279,7 @@ set entries [lmap iterm $port_pins {
   list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }]
 set port_groups [groups_by_span $entries $port_group_span]
+lappend port_groups {*}[groups_by_span $lone_entries $port_group_span]
 set port_group_buffers {}
 foreach members $port_groups {
   set index [llength $port_group_buffers]
@@ -242,7 +289,12 @@ foreach members $port_groups {
   }
   lappend port_group_buffers [list [$block findInst clock_port_group_$index] [lmap entry $members {lindex $entry 0}]]
 }
-puts "clock: [llength $port_pins] port registers in [llength $port_group_buffers] groups on their own branch"
+puts "clock: [llength $port_pins] port registers and [llength $lone_entries] lone ones in [llength $port_group_buffers] groups on their own branch"
+
+# Long clock nets get their repeaters before any balance. Put in after it,
+# the five repeaters on four nets took 17.5 ps off the registers' mean
+# (route-8).
+repair_clock_nets
 
 set_propagated_clock [all_clocks]
 
@@ -287,6 +339,60 @@ for {set round 0} {$round < 8} {incr round} {
 set arrivals [partition_pin_arrivals ss]
 puts [format "clock: partition branch with %d delay buffers, pins from %.1f to %.1f ps at ss" $padded \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+# UNGATED AGAINST GATED
+# The partitions delay their ungated tree to the gated registers' mean. Here
+# the ungated registers came 24.4 ps after the two-level gated ones routed
+# (route-8), so delay buffers go ahead of whichever tree's root is early.
+# The tree builder's own delay buffers can stand ahead of either root, so
+# the split is found by going up from the ungated tree's root.
+proc tree_split {inst} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    set others {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || $load eq $inst || ![string match BUF* [[$load getMaster] getName]]} continue
+      if {[string match clock_p* [$load getName]]} continue
+      lappend others $load
+    }
+    if {[llength $others]} {
+      return [list $inst $others]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [list $inst {}]
+    }
+    set inst [$driver getInst]
+  }
+  return [list $inst {}]
+}
+
+set ungated_net [$block findNet clk_regs]
+lassign [tree_split [[net_driver $ungated_net] getInst]] ungated_root gated_roots
+if {[llength $gated_roots] == 0} {
+  error "clock: no gated tree root beside [$ungated_root getName]"
+}
+set ::ungated_nets [lmap net [tree_nets $ungated_net] {$net getName}]
+set ungated_test {apply {{name} {expr {$name in $::ungated_nets}}}}
+lassign [split_means ss $ungated_test] ungated gated count
+set early [expr {$ungated < $gated ? [list $ungated_root] : $gated_roots}]
+set ungated_added 0
+while {abs($gated - $ungated) > $clock_latency_tolerance} {
+  if {$ungated_added >= 8} {
+    error [format "clock: ungated registers still at %.1f ps against %.1f ps gated" $ungated $gated]
+  }
+  foreach inst $early {
+    set input [$inst findITerm A]
+    insert_delay_buffer [$input getNet] $clock_root_buffer [$inst getName]_delay_$ungated_added \
+      {*}[$inst getLocation] [list $input]
+  }
+  incr ungated_added
+  set ::ungated_nets [lmap net [tree_nets $ungated_net] {$net getName}]
+  lassign [split_means ss $ungated_test] ungated gated count
+}
+puts [format "clock: %d delay buffers ahead of %s, %d ungated registers %.1f ps against %.1f ps gated at ss" \
+  $ungated_added [join [lmap inst $early {$inst getName}] ", "] $count $ungated $gated]
 
 # BALANCE TO THE PARTITIONS
 # Each partition's routed tree, as its final report gives it at the slow
@@ -342,11 +448,17 @@ proc delay_register_tree {buffer name} {
   estimate_parasitics -placement
 }
 
+# Routing brought the top's registers 12.5 ps earlier than this stage's
+# placement estimate on the mean and the partition pins 3.7 ps later
+# (route-8), so the registers are set that much after the partitions' ones.
+set clock_route_allowance 16.0            ;# ps at ss
+
 set pins_mean [partition_pin_mean ss]
 set registers_mean [clock_mean_ps ss]
+set registers_target [expr {$pins_mean + $partition_latency + $clock_route_allowance}]
 set added 0
 puts [format "clock: partition pins %.1f ps, top registers %.1f ps at ss after the tree" $pins_mean $registers_mean]
-while {$pins_mean + $partition_latency - $registers_mean > $clock_latency_tolerance} {
+while {$registers_target - $registers_mean > $clock_latency_tolerance} {
   if {$added >= 12} {
     error [format "clock: registers still at %.1f ps against partition pins at %.1f ps after %d buffers" $registers_mean $pins_mean $added]
   }
@@ -354,13 +466,14 @@ while {$pins_mean + $partition_latency - $registers_mean > $clock_latency_tolera
   incr added
   set pins_mean [partition_pin_mean ss]
   set registers_mean [clock_mean_ps ss]
+  set registers_target [expr {$pins_mean + $partition_latency + $clock_route_allowance}]
   puts [format "clock: %d register delay buffers, partition pins %.1f ps, top registers %.1f ps" $added $pins_mean $registers_mean]
 }
-if {$registers_mean - $pins_mean - $partition_latency > $clock_latency_tolerance} {
-  puts [format "clock: registers at %.1f ps arrive late against partition pins at %.1f ps" $registers_mean $pins_mean]
+if {$registers_mean - $registers_target > $clock_latency_tolerance} {
+  puts [format "clock: registers at %.1f ps arrive late against a target of %.1f ps" $registers_mean $registers_target]
 }
-set balance [format "clock: %d register delay buffers; partition pins %.1f ps, top registers %.1f ps at ss (target pins + %.1f ps)" \
-  $added $pins_mean $registers_mean $partition_latency]
+set balance [format "clock: %d register delay buffers; partition pins %.1f ps, top registers %.1f ps at ss (target pins + %.1f ps + %.1f ps)" \
+  $added $pins_mean $registers_mean $partition_latency $clock_route_allowance]
 puts $balance
 
 # PORT REGISTER BALANCE
@@ -465,7 +578,6 @@ while {$sample_target - $sensor_arrival > $clock_latency_tolerance} {
 set sample_balance [format "clock: %d sample clock delay buffers, sensor clock pin %.1f ps against registers %.1f ps and control launch %.1f ps at ss" \
   $sensor_added $sensor_arrival [clock_mean_ps ss] $launch_mean]
 puts $sample_balance
-repair_clock_nets
 detailed_placement
 
 # SCAN CHAINS BY LEAF
@@ -473,7 +585,7 @@ detailed_placement
 # one leaf of the tree to another. The clock stage of this build then found
 # 1,192 endpoints under its hold margin and put in 2,239 hold buffers, and
 # 1,029 of them drove a scan input directly. Each chain is stitched again in
-# the partitions' leaf order, the falling-edge flops of chain 10 kept first.
+# the partitions' leaf order, with chain 10's falling-edge flops inside it.
 # The flop whose scan input a net reaches, directly or through buffers.
 proc scan_load {net depth} {
   foreach iterm [$net getITerms] {
@@ -506,6 +618,12 @@ proc chain_flops {head} {
   return $flops
 }
 
+proc flop_distance {from to} {
+  lassign [$from getLocation] from_x from_y
+  lassign [$to getLocation] to_x to_y
+  return [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+}
+
 proc feeds_synchronizer {inst} {
   foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
     if {[$iterm isInputSignal] && [string match *sync* [[$iterm getInst] getName]]} {
@@ -521,46 +639,44 @@ proc restitch_chain {scan_in scan_out} {
   set tail [scan_tail $block $scan_out]
   set members [chain_flops $head]
   set member [dict create]
-  set order {}
+  set falling {}
   foreach inst $members {
     dict set member $inst 1
     if {[string match SDFL* [[$inst getMaster] getName]]} {
-      lappend order $inst
+      lappend falling $inst
     }
   }
-  set first [llength $order]
   set rising {}
   foreach inst [scan_chain_order] {
     if {[dict exists $member $inst] && ![string match SDFL* [[$inst getMaster] getName]]} {
       lappend rising $inst
     }
   }
-  # The hop from the last falling-edge flop to the first rising one has half
-  # a cycle. The rising flops keep their leaf order, turned round so that
-  # this hop goes to the nearest of them; the one long hop that the turn
-  # makes is between rising flops, with a whole cycle. In route-7's fourth
-  # run the leaf order's first flop, u_registers.cancel_q[3] at the die's
-  # lower edge, read -216.8 ps of setup from the last falling flop on
-  # global-route parasitics (stopped there).
-  if {$first > 0 && [llength $rising] > 1} {
-    lassign [[lindex $order end] getLocation] last_x last_y
-    set nearest 0
+  # Falling-edge flops go inside the chain, between the two neighbouring
+  # rising ones where they add the least wire. At the chain's head the first
+  # of them was the port register of scan_in, and its falling edge came
+  # 64.8 ps after the registers' mean at SS (route-8), over the
+  # specification's 50 ps port-skew limit. The first falling flop now takes
+  # the bit of the rising one ahead of it in the same cycle, so the chain
+  # shifts one cycle fewer than it has flops. Each hop to or from a falling
+  # flop has half a cycle.
+  set order [concat $falling $rising]
+  set after -1
+  if {[llength $falling] && [llength $rising] > 1} {
     set best ""
-    set index 0
-    foreach inst $rising {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $index
+    for {set index 0} {$index < [llength $rising] - 1} {incr index} {
+      set added [expr {[flop_distance [lindex $rising $index] [lindex $falling 0]] \
+        + [flop_distance [lindex $falling end] [lindex $rising $index+1]] \
+        - [flop_distance [lindex $rising $index] [lindex $rising $index+1]]}]
+      if {$best eq "" || $added < $best} {
+        set best $added
+        set after $index
       }
-      incr index
     }
-    set rising [concat [lrange $rising $nearest end] [lrange $rising 0 [expr {$nearest - 1}]]]
-    puts [format "scan: %s turned to start at %s, %.1f um from the last falling-edge flop" \
-      $scan_in [[lindex $rising 0] getName] [ord::dbu_to_microns $best]]
+    set order [concat [lrange $rising 0 $after] $falling [lrange $rising $after+1 end]]
+    puts [format "scan: %s takes its falling-edge flops after %s, %.1f um of added wire" \
+      $scan_in [[lindex $rising $after] getName] [ord::dbu_to_microns $best]]
   }
-  lappend order {*}$rising
   if {[llength $order] != [llength $members]} {
     error "scan: $scan_in has [llength $members] flops, [llength $order] in leaf order"
   }
@@ -589,7 +705,7 @@ proc restitch_chain {scan_in scan_out} {
     error "scan: $scan_in ends on [[lindex $order end] getName], which feeds a synchronizer"
   }
   remove_dead_buffers $old_drivers
-  puts "scan: $scan_in stitched again by leaf, [llength $order] flops, $first falling-edge flops first"
+  puts "scan: $scan_in stitched again by leaf, [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 restitch_chain {scan_in[10]} {scan_out[10]}
 restitch_chain {scan_in[11]} {scan_out[11]}
