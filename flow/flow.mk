@@ -200,6 +200,8 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1).lef.md5
 	done
 	tclsh flow/lib/supply_pieces.tcl $$@
 
+$$(foreach corner,ff ss tt,$$($(1)_DIR)/views/$(1)_$$(corner).lib): $$($(1)_DIR)/views/$(1).lef ;
+
 # SIGN-OFF
 # The whole run reads the RTL, the bench, the constraints, the layout and the
 # pending list, so it reruns when any of them changes.

@@ -14,6 +14,15 @@ pfu_top_ENV := DESIGN=pfu_top BUILD_DIR=$(pfu_top_DIR) PARTITION_VIEWS=$(PARTITI
 # top's own reports in too when PARTITION_VIEWS is the build folder, and make
 # would drop the loop that this makes and build the later stages first.
 pfu_top_SDC := constraints/pfu_top/func.sdc constraints/pfu_top/shift.sdc
+# Named file by file, not found by wildcard: on a clean build none of them
+# exists yet when make reads this, and a wildcard would let the top's
+# floorplan run before the partitions are built.
+pfu_top_PARTITION_VIEW_FILES := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/$(name).lef \
+  $(foreach corner,ff ss tt,$(PARTITION_VIEWS)/$(name)/views/$(name)_$(corner).lib))
+pfu_top_PARTITION_REPORTS := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/reports/final_ss.txt)
+ifeq ($(PARTITION_VIEWS),$(BUILD))
+pfu_top_PARTITION_SIGNOFF := $(foreach name,$(pfu_top_BLACKBOXES),$(BUILD)/signoff/$(name)-full/report.json)
+endif
 pfu_top_SENSOR := views/droop_thermal_sensor.lef $(wildcard views/droop_thermal_sensor_*.lib)
 
 $(pfu_top_DIR)/synth.v.md5: $(pfu_top_RTL) design.json flow/lib/synth.tcl flow/flow.mk flow/pfu_top/level.mk $(SYNTH_CELL_LIBS) FORCE
@@ -27,7 +36,7 @@ $(pfu_top_DIR)/synth.v: $(pfu_top_DIR)/synth.v.md5
 	$(YOSYS) -c flow/lib/synth.tcl > $(pfu_top_DIR)/logs/synth.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/synth.log; exit 1; }
 	@grep -A40 "^=== pfu_top ===" $(pfu_top_DIR)/synth.stat.txt | grep -E "cells|Chip area" | head -3
 
-$(pfu_top_DIR)/floorplan.odb.md5: $(pfu_top_DIR)/synth.v flow/pfu_top/floorplan.tcl $(pfu_top_SETUP) $(pfu_top_SENSOR) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/*.lef $(PARTITION_VIEWS)/$(name)/views/*.lib)) FORCE
+$(pfu_top_DIR)/floorplan.odb.md5: $(pfu_top_DIR)/synth.v flow/pfu_top/floorplan.tcl $(pfu_top_SETUP) $(pfu_top_SENSOR) $(pfu_top_PARTITION_VIEW_FILES) FORCE
 	$(call stamp,$(PARTITION_VIEWS))
 
 $(pfu_top_DIR)/floorplan.odb: $(pfu_top_DIR)/floorplan.odb.md5
@@ -55,11 +64,11 @@ $(pfu_top_DIR)/reports/ir_early.txt: $(pfu_top_DIR)/place.odb flow/pfu_top/ir_se
 	$(pfu_top_ENV) PARTITION_SIGNOFF=$(BUILD)/signoff IR_STAGE=place $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_early.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_early.log; exit 1; }
 	@cat $@
 
-$(pfu_top_DIR)/reports/ir_final.txt: $(pfu_top_DIR)/final.odb flow/pfu_top/ir_sensor.tcl $(pfu_top_SETUP) FORCE
+$(pfu_top_DIR)/reports/ir_final.txt: $(pfu_top_DIR)/final.odb flow/pfu_top/ir_sensor.tcl $(pfu_top_SETUP) $(pfu_top_PARTITION_SIGNOFF) FORCE
 	$(pfu_top_ENV) PARTITION_SIGNOFF=$(BUILD)/signoff IR_STAGE=final $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_final.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_final.log; exit 1; }
 	@cat $@
 
-$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/lib/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/reports/final_ss.txt)) FORCE
+$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/lib/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(pfu_top_PARTITION_REPORTS) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/clock.odb: $(pfu_top_DIR)/clock.odb.md5
@@ -190,14 +199,11 @@ views-pfu_top: $(pfu_top_DIR)/views/pfu_top.lef
 # SIGN-OFF
 # The whole run reads the partitions' views that the top was built on. Built
 # here, the partitions' own sign-off runs come first.
-pfu_top_PARTITION_INPUTS := $(foreach name,pfu_slice pfu_log,$(PARTITION_VIEWS)/$(name)/views/$(name).lef $(PARTITION_VIEWS)/$(name)/final.gds)
-ifeq ($(PARTITION_VIEWS),$(BUILD))
-pfu_top_PARTITION_INPUTS += $(foreach name,pfu_slice pfu_log,$(BUILD)/signoff/$(name)-full/report.json)
-endif
+pfu_top_PARTITION_INPUTS := $(foreach name,pfu_slice pfu_log,$(PARTITION_VIEWS)/$(name)/final.gds) $(pfu_top_PARTITION_SIGNOFF)
 pfu_top_SIGNOFF_INPUTS := $(pfu_top_RTL) design.json signoff/pfu_top.toml signoff/pfu_top.limits.toml \
   $(wildcard signoff/pending) $(pfu_top_SDC) $(wildcard views/*.v) $(wildcard tb/*.sv) model/pfu_ref.sv \
   $(pfu_top_DIR)/synth.v $(pfu_top_DIR)/final.odb $(pfu_top_DIR)/final.gds \
-  $(pfu_top_PARTITION_INPUTS) $(wildcard $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/*.lib))
+  $(pfu_top_PARTITION_INPUTS) $(pfu_top_PARTITION_VIEW_FILES)
 
 $(BUILD)/signoff/pfu_top-full.inputs.md5: $(pfu_top_SIGNOFF_INPUTS) FORCE
 	$(call stamp,)
