@@ -104,6 +104,9 @@ if {$::env(ROUTE_FIX_STEP) eq "extract"} {
 # covers that difference.
 set removal_margin 40.0                   ;# ps
 set removal_buffer BUFx2_ASAP7_75t_L
+# Each buffer adds only 5 ps or so at FF: on the route-9 clock stage the
+# reset synchronizer's first stage went from -3.1 to 28.8 ps with six.
+set removal_buffers_max 12
 set removal_list $build_dir/reports/route_fix_removal.txt
 
 proc delay_ahead_of {iterm master name} {
@@ -153,8 +156,8 @@ if {$::env(ROUTE_FIX_STEP) eq "removal"} {
     set slack [removal_slack_ps [get_pins $name]]
     set count 0
     while {$slack < $removal_margin} {
-      if {$count == 6} {
-        error "route fix: $name still at [format %.1f $slack] ps of removal after 6 delay buffers"
+      if {$count == $removal_buffers_max} {
+        error "route fix: $name still at [format %.1f $slack] ps of removal after $count delay buffers"
       }
       set iterm [delay_ahead_of $iterm $removal_buffer route_fix_removal_trial_[incr trials]]
       incr count
