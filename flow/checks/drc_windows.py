@@ -10,8 +10,13 @@ import numpy
 # DRC windows drawn by the sign-off runs of one level, one row per window and
 # seed, from the window streams that each run leaves in its drc folder. The
 # streams carry no window box, so each is placed on the 10 um grid of the die
-# by its shapes: the one grid cell that all of them lie within HALO of.
+# by its shapes: the one grid cell that all of them lie within HALO of. The
+# top's streams keep whole the long wires and straps that cross a window, so
+# there only shapes of at most SMALL a side are counted.
 HALO = 0.65                               # um
+
+SMALL = 2.0                               # um
+CELL_HALO = 3.0                           # um: a cell that crosses the window's edge comes whole
 
 usage = "usage: drc_windows.py OUTPUT.csv RUN_FOLDER..."
 if len(sys.argv) < 3:
@@ -35,34 +40,59 @@ def shapes_of(path):
     return die, numpy.array([(box.left, box.bottom, box.right, box.top) for box in boxes])
 
 
-def outside(boxes, x0, y0, x1, y1):
+def outside(boxes, x0, y0, x1, y1, halo=HALO):
     gap_x = numpy.maximum(x0 - boxes[:, 2], boxes[:, 0] - x1)
     gap_y = numpy.maximum(y0 - boxes[:, 3], boxes[:, 1] - y1)
-    return int((numpy.maximum(gap_x, gap_y) > HALO).sum())
+    return int((numpy.maximum(gap_x, gap_y) > halo).sum())
 
 
-def place(path):
+def place(path, small_only=False):
     die, boxes = shapes_of(path)
+    if small_only:
+        boxes = boxes[numpy.maximum(boxes[:, 2] - boxes[:, 0], boxes[:, 3] - boxes[:, 1]) <= SMALL]
+        if len(boxes) == 0:
+            print(f"{path}: window not placed (no shape of at most {SMALL} um a side)", file=sys.stderr)
+            return None, None
     columns = math.ceil(die.width() / 10 - 1e-9)
     rows = math.ceil(die.height() / 10 - 1e-9)
     step_x = die.width() / columns
     step_y = die.height() / rows
-    cells = []
-    for row in range(rows):
-        for column in range(columns):
-            x0 = die.left + column * step_x
-            y0 = die.bottom + row * step_y
-            box = (x0, y0, x0 + step_x, y0 + step_y)
-            cells.append((outside(boxes, *box), row * columns + column, box))
-    cells.sort()
-    best, second = cells[0], cells[1]
-    # A window is placed only where the next cell leaves far more shapes out.
-    if best[0] > 64 or second[0] < max(5 * best[0], 100):
-        sys.exit(f"{path}: window not placed ({best[0]} shapes outside cell {best[1]}, {second[0]} outside cell {second[1]})")
+    def ranked(halo):
+        cells = []
+        for row in range(rows):
+            for column in range(columns):
+                x0 = die.left + column * step_x
+                y0 = die.bottom + row * step_y
+                box = (x0, y0, x0 + step_x, y0 + step_y)
+                cells.append((outside(boxes, *box, halo=halo), row * columns + column, box))
+        cells.sort()
+        return cells[0], cells[1]
+
+    # A window is placed only where the next cell leaves far more shapes out:
+    # five times as many and a hundred, or all of them in a window with
+    # fewer shapes.
+    best, second = ranked(HALO)
+    placed = best[0] <= 64 and second[0] >= max(5 * best[0], min(100, len(boxes)))
+    # At the top a cell that crosses the window's edge comes whole, and a
+    # few such shapes (96 in route-8's draws) can lie beyond the halo: there
+    # CELL_HALO is taken instead, and the window's cell may leave out a
+    # tenth of the shapes, where the next cell leaves out twenty times as
+    # many.
+    if small_only and not placed:
+        best, second = ranked(CELL_HALO)
+        placed = best[0] <= len(boxes) // 10 and second[0] >= max(20 * best[0], min(100, len(boxes)))
+    message = f"{path}: window not placed ({best[0]} shapes outside cell {best[1]}, {second[0]} outside cell {second[1]})"
+    if not placed:
+        if not small_only:
+            sys.exit(message)
+        # Listed, and left out of the windows drawn, which are then a floor.
+        print(message, file=sys.stderr)
+        return None, None
     return best[1], best[2]
 
 
 rows = []
+unplaced = []
 for folder in sys.argv[2:]:
     match = re.search(r"(pfu_\w+?)-drc-s(\d+)$", folder.rstrip("/"))
     if not match:
@@ -77,7 +107,10 @@ for folder in sys.argv[2:]:
     if not streams:
         sys.exit(f"{folder}: no window streams")
     for stream in streams:
-        window, box = place(stream)
+        window, box = place(stream, small_only=(level == "pfu_top"))
+        if window is None:
+            unplaced.append((level, seed, stream))
+            continue
         rows.append((level, seed, window, box, judged))
 
 rows.sort(key=lambda row: row[:3])
@@ -90,4 +123,6 @@ with open(sys.argv[1], "w") as output:
 for level in sorted({row[0] for row in rows}):
     drawn = {row[2] for row in rows if row[0] == level}
     seeds = sorted({row[1] for row in rows if row[0] == level})
-    print(f"{level}: seeds {seeds[0]} to {seeds[-1]} ({len(seeds)}), {len(drawn)} windows drawn")
+    left = [row for row in unplaced if row[0] == level]
+    print(f"{level}: seeds {seeds[0]} to {seeds[-1]} ({len(seeds)}), {len(drawn)} windows drawn"
+          + (f", at least: {len(left)} drawn windows could not be placed" if left else ""))
