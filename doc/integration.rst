@@ -269,19 +269,26 @@ Liberty carries the measured latency at each corner.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion delay (route-8)
+   * - ``clk`` insertion delay (route-9)
      - SS
      - FF
    * - Port and top registers, mean
-     - 343.6 ps
-     - 233.9 ps
+     - 368.9 ps
+     - 246.6 ps
    * - All sinks, first to last
-     - 275.9 to 434.5 ps
-     - 190.3 to 302.2 ps
+     - 276.7 to 463.8 ps
+     - 187.8 to 321.7 ps
 
 The means are sign-off's mean arrival over the top's registers, from which
 the port budgets count, and the ranges are the flat clock report on the
 routed top (``make own-checks``).
+
+In the flat design the partitions' registers set the mean: over all 29,641
+registers it is 345.9 ps at SS and 246.1 ps at FF (route-9), and the five
+partitions' clock pins arrive from 151.9 to 187.4 ps at SS. A chip that
+balances to that flat mean rather than to the top's registers gives the
+link inputs up to 19.5 ps less hold than the block's budgets (*Route 9*,
+section Own checks); that flat miss is open.
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of
@@ -438,14 +445,16 @@ to the second pad, where an M8 bar across the pad's lower edge joins them. The
 VSS straps run down to the VSS pad below the sensor. The block's ``VDD_SENSOR``
 pins are the pieces of those straps under the two pads (*Droop and thermal
 sensor*, section Supply). At 3 mA the path from a bump to the sensor's pins must
-stay under 2.3 ohm, and the second pad alone gives 2.03 ohm (route-8).
+stay under 2.3 ohm, and the second pad alone gives 2.03 ohm (route-9, the same
+grid as route-8).
 
 The bump pitch and strap widths are set by the early IR run of the top grid. The
 specification limits static IR drop to 2% per rail and to 1% at the sensor's
 supply pins, and we share the 2% as 0.5% inside each partition and 1.5% at the
 top. The chip's package and bump network are outside that figure. On the
-routed top (route-8) sign-off reads 1.02% on the worst rail, and the sensor's
-pins see 0.00% on ``VDD_SENSOR`` and 0.90% on VSS. The earlier figures are in
+routed top (route-9) sign-off reads 0.69% on VDD and 0.88% on VSS, and the
+sensor's pins see 0.00% on ``VDD_SENSOR`` and 0.90% on VSS (``make
+ir-final-pfu_top``). The earlier figures are in
 *Page-fault unit plan*, section Power and IR.
 
 Test

@@ -278,3 +278,13 @@ tree, no routing).
      - 0
      - 1,454
      - route_8.rst
+   * - route-9
+     - pfu_top
+     - new clock stage (chain 10's falling-edge flops inside the chain, repeaters before the balance, 16 ps routing allowance) to GDS on the route-7 partition views, 0 router markers; whole sign-off PASS with an empty pending list; flat timing fails on hold (-19.5 ps at SS, -11.2 ps at FF) from the link inputs
+     - +3.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 1,406
+     - route_9.rst
