@@ -287,8 +287,9 @@ In the flat design the partitions' registers set the mean: over all 29,641
 registers it is 345.9 ps at SS and 246.1 ps at FF (route-9), and the five
 partitions' clock pins arrive from 151.9 to 187.4 ps at SS. A chip that
 balances to that flat mean rather than to the top's registers gives the
-link inputs up to 19.5 ps less hold than the block's budgets (*Route 9*,
-section Own checks); that flat miss is open.
+link inputs up to 19.5 ps less hold than the block's budgets (*Route 9: the
+top's new clock stage, SIGNOFF PASS at every level*, section Own checks);
+that flat miss is open.
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of
