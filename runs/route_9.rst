@@ -148,9 +148,18 @@ down, so the top's port registers stand late against it (SS hold into
 tracker). Route-8 had the opposite offset, with the top's registers 23.6 ps
 early, and failed flat setup instead.
 
-What would close it, not done in this run: balance the partition clock pins
-on the routed, extracted top (delay buffers ahead of the early pins, by ECO
-on the routed database), and set the port groups to the mean over every
+The same routed top gives the partitions' clock pins these slews: 85.9,
+104.0, 61.8 and 78.2 ps at slices 0 to 3 and 15.8 ps at the log (SS; 80.1,
+99.1, 55.9, 73.9 and 8.5 ps at FF). The latest pin, slice 1's, has the
+slowest edge. Whether the slew also accounts for the gap between the slice's
+Liberty view and its netlist at the same pin (+8.4 ps in the top's sign-off
+against -11.2 ps flat at FF) was not traced.
+
+What would close it, not done in this run: leaf buffers next to each
+partition's clock pin in the clock stage, so that the pins get a sharp edge
+and are balanced on the routed wires, or the same balance on the routed,
+extracted top (delay buffers ahead of the early pins, by ECO on the routed
+database); and the port groups set to the mean over every
 register that the flat design sees rather than to the top's own. Both change
 the top's clock nets, so the top's sign-off and release run would have to be
 repeated.
