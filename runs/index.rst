@@ -288,3 +288,13 @@ tree, no routing).
      - 0
      - 1,406
      - route_9.rst
+   * - release-1.0
+     - all levels
+     - clean checkout to GDS, ``signoff run --release`` at every level: SIGNOFF PASS, each within 2% of the record; partitions byte-identical to route-7; own checks 8 of 9 (flat timing fails on hold)
+     - +5.9 (top)
+     - 0
+     - +6.2 (top)
+     - 0
+     - 0
+     - 1,406 (top)
+     - release_1_0.rst

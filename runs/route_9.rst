@@ -167,6 +167,16 @@ repeated.
 DRC draws
 ---------
 
+The whole run's draw (seed 0) and four more (``signoff run
+signoff/pfu_top.toml -D partition_views=build --only drc --seed N``, N = 1
+to 4, each with its own ``--out``) passed with no judged marker, and 177,160,
+183,888, 184,729, 170,982 and 167,354 markers of rules that stock blocks
+break too. ``flow/checks/drc_windows.py`` placed 505 distinct windows of the
+five draws and could not place two (seed 2's window 86 and seed 4's window
+190, each a sparse window whose best cell leaves 96 shapes out against 790
+and 903 for the next); 553 of the 1,058 windows were never drawn, 198 of them
+wholly in the notch (``runs/drc_windows.txt``, ``runs/drc_windows.csv``).
+
 Three more draws of route-8's top (seeds 1 to 3) had passed with no judged
 marker. ``flow/checks/drc_windows.py`` now places the top's windows by their
 shapes of at most 2 um a side, and where a cell that crosses a window's edge

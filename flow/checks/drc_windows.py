@@ -57,7 +57,11 @@ def place(path, small_only=False):
     rows = math.ceil(die.height() / 10 - 1e-9)
     step_x = die.width() / columns
     step_y = die.height() / rows
+    grid_cells[path] = columns * rows
+
     def ranked(halo):
+        if small_only:
+            return ranked_small(halo)
         cells = []
         for row in range(rows):
             for column in range(columns):
@@ -65,6 +69,31 @@ def place(path, small_only=False):
                 y0 = die.bottom + row * step_y
                 box = (x0, y0, x0 + step_x, y0 + step_y)
                 cells.append((outside(boxes, *box, halo=halo), row * columns + column, box))
+        cells.sort()
+        return cells[0], cells[1]
+
+    # Shapes of at most SMALL a side come within the halo of at most two
+    # columns and two rows, so each cell's count of shapes near it is found
+    # in one pass over the shapes, not in one pass a cell.
+    def ranked_small(halo):
+        left = numpy.ceil((boxes[:, 0] - die.left - halo) / step_x - 1).astype(int)
+        right = numpy.floor((boxes[:, 2] - die.left + halo) / step_x).astype(int)
+        bottom = numpy.ceil((boxes[:, 1] - die.bottom - halo) / step_y - 1).astype(int)
+        top = numpy.floor((boxes[:, 3] - die.bottom + halo) / step_y).astype(int)
+        if ((right - left) > 1).any() or ((top - bottom) > 1).any():
+            sys.exit(f"{path}: a small shape near more than two columns or rows")
+        near = numpy.zeros(rows * columns, dtype=int)
+        for column_step in (0, 1):
+            for row_step in (0, 1):
+                column = left + column_step
+                row = bottom + row_step
+                valid = (column <= right) & (row <= top) & (column >= 0) & (column < columns) & (row >= 0) & (row < rows)
+                near += numpy.bincount(row[valid] * columns + column[valid], minlength=rows * columns)
+        cells = []
+        for index in range(rows * columns):
+            x0 = die.left + (index % columns) * step_x
+            y0 = die.bottom + (index // columns) * step_y
+            cells.append((len(boxes) - int(near[index]), index, (x0, y0, x0 + step_x, y0 + step_y)))
         cells.sort()
         return cells[0], cells[1]
 
@@ -93,6 +122,8 @@ def place(path, small_only=False):
 
 rows = []
 unplaced = []
+grid_cells = {}
+level_cells = {}
 for folder in sys.argv[2:]:
     match = re.search(r"(pfu_\w+?)-drc-s(\d+)$", folder.rstrip("/"))
     if not match:
@@ -108,6 +139,8 @@ for folder in sys.argv[2:]:
         sys.exit(f"{folder}: no window streams")
     for stream in streams:
         window, box = place(stream, small_only=(level == "pfu_top"))
+        if stream in grid_cells:
+            level_cells[level] = grid_cells[stream]
         if window is None:
             unplaced.append((level, seed, stream))
             continue
@@ -126,3 +159,14 @@ for level in sorted({row[0] for row in rows}):
     left = [row for row in unplaced if row[0] == level]
     print(f"{level}: seeds {seeds[0]} to {seeds[-1]} ({len(seeds)}), {len(drawn)} windows drawn"
           + (f", at least: {len(left)} drawn windows could not be placed" if left else ""))
+    # The windows of the grid that no draw placed, numbered by row from the
+    # lower left, as ranges.
+    missing = [index for index in range(level_cells[level]) if index not in drawn]
+    ranges = []
+    for index in missing:
+        if ranges and ranges[-1][1] == index - 1:
+            ranges[-1][1] = index
+        else:
+            ranges.append([index, index])
+    text = ", ".join(str(a) if a == b else f"{a} to {b}" for a, b in ranges)
+    print(f"{level}: {len(missing)} of {level_cells[level]} windows never drawn: {text}")
