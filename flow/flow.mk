@@ -58,7 +58,7 @@ FORCE:
 # SETUP SCRIPTS
 # Named one by one, as the library also holds the stage scripts that each
 # rule lists itself.
-SETUP_LIB_TCL := $(addprefix flow/lib/,abstract.tcl platform.tcl reports.tcl scan.tcl stage.tcl)
+SETUP_LIB_TCL := $(addprefix flow/lib/,platform.tcl reports.tcl scan.tcl stage.tcl)
 
 # PARTITION RULES
 define partition

@@ -33,6 +33,16 @@ if {$::env(STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
+
+# Latency behind the clock pin of a routed block, for the top's balance. The
+# final report's figure counts the port driver as well (about 19 ps at ss in
+# the slice).
+if {$::env(STAGE) eq "final"} {
+  lassign [::clock_arrival::measure clk] clock pins means
+  set handle [open $build_dir/views/${design}_$corner.latency.txt w]
+  puts $handle [format "%s clock pin latency %.1f ps" $corner [expr {[dict get $means [lindex [dict keys $means] 0]] * 1e12}]]
+  close $handle
+}
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 }

@@ -85,11 +85,16 @@ $(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/route.tcl > $(pfu_top_DIR)/logs/route.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route.log; exit 1; }
 
 # Repair of slew, capacitance and hold on the routed database's own
-# parasitics, extracted in a session that saves nothing, and of the resets'
-# removal in shift, found in a session of its own. Rounds repeat while an
-# extraction finds slew or capacitance misses or a reset pin is short of
-# removal, at most three repairs, and the count left is printed.
-$(pfu_top_DIR)/route_fix.odb.md5: $(pfu_top_DIR)/route.odb flow/pfu_top/route_fix.tcl $(pfu_top_SDC) $(pfu_top_SETUP) FORCE
+# parasitics, extracted in a session that saves nothing, of the resets'
+# removal in shift and of the clock balance at the partition pins and port
+# groups, each found in a session of its own. Rounds repeat while an
+# extraction finds slew or capacitance misses or hold under the repair's
+# margin, a reset pin is short of removal or a clock pin or group is off
+# balance, at most three repairs, and the count left is printed.
+pfu_top_PARTITION_LATENCY := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/$(name)_ss.latency.txt)
+$(pfu_top_PARTITION_LATENCY): %_ss.latency.txt: %_ss.lib ;
+
+$(pfu_top_DIR)/route_fix.odb.md5: $(pfu_top_DIR)/route.odb flow/pfu_top/route_fix.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(pfu_top_PARTITION_LATENCY) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/route_fix.odb: $(pfu_top_DIR)/route_fix.odb.md5
@@ -102,9 +107,13 @@ $(pfu_top_DIR)/route_fix.odb: $(pfu_top_DIR)/route_fix.odb.md5
 	  $(pfu_top_ENV) ROUTE_FIX_STEP=removal ROUTE_FIX_INPUT=$$input ROUTE_FIX_ROUND=$$round $(OPENROAD) flow/pfu_top/route_fix.tcl \
 	    > $(pfu_top_DIR)/logs/route_fix_removal_$$round.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_removal_$$round.log; exit 1; }; \
 	  grep "^route fix:" $(pfu_top_DIR)/logs/route_fix_removal_$$round.log | tail -1; \
-	  misses=$$(( $$(cat $(pfu_top_DIR)/reports/route_fix_misses.txt) + $$(wc -l < $(pfu_top_DIR)/reports/route_fix_removal.txt) )); \
+	  $(pfu_top_ENV) ROUTE_FIX_STEP=clock ROUTE_FIX_INPUT=$$input ROUTE_FIX_ROUND=$$round $(OPENROAD) flow/pfu_top/route_fix.tcl \
+	    > $(pfu_top_DIR)/logs/route_fix_clock_$$round.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_clock_$$round.log; exit 1; }; \
+	  grep "^route fix:" $(pfu_top_DIR)/logs/route_fix_clock_$$round.log; \
+	  misses=$$(( $$(cat $(pfu_top_DIR)/reports/route_fix_misses.txt) + $$(wc -l < $(pfu_top_DIR)/reports/route_fix_removal.txt) \
+	    + $$(wc -l < $(pfu_top_DIR)/reports/route_fix_clock.txt) )); \
 	  if [ $$round -gt 1 ] && [ $$misses -eq 0 ]; then break; fi; \
-	  if [ $$round -eq 4 ]; then echo "route fix: $$misses slew, capacitance and removal misses left after three rounds"; break; fi; \
+	  if [ $$round -eq 4 ]; then echo "route fix: $$misses slew, capacitance, removal and clock balance misses left after three rounds"; break; fi; \
 	  $(pfu_top_ENV) ROUTE_FIX_STEP=repair ROUTE_FIX_INPUT=$$input ROUTE_FIX_ROUND=$$round $(OPENROAD) flow/pfu_top/route_fix.tcl \
 	    > $(pfu_top_DIR)/logs/route_fix_$$round.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_fix_$$round.log; exit 1; }; \
 	  grep "^route fix:" $(pfu_top_DIR)/logs/route_fix_$$round.log | tail -1; \
@@ -145,23 +154,33 @@ $(pfu_top_DIR)/reports/final_ss.txt: $(pfu_top_DIR)/reports/final_ss.txt.md5
 $(pfu_top_DIR)/final.def $(pfu_top_DIR)/final.v: $(pfu_top_DIR)/final.odb ;
 
 # GDS
-# The partitions' own streams go in as cells; the sensor is a black box with
-# no layout, and the kit memories inside the partitions stay empty cells.
-pfu_top_CELL_GDS := $(CELL_GDS) $(PARTITION_VIEWS)/pfu_slice/final.gds $(PARTITION_VIEWS)/pfu_log/final.gds
+# The top is streamed with the kit cells alone and the partitions as empty
+# cells, and their own streams then take those cells' place. Streamed among
+# the cell libraries, each partition's stream brought its copy of every kit
+# cell that it shares with the top, and the reader added their shapes and
+# labels up (INVx1: 156 shapes against the kit's 52). The sensor has no
+# layout, and the kit memories inside the partitions stay empty cells.
+pfu_top_PARTITION_GDS := $(PARTITION_VIEWS)/pfu_slice/final.gds $(PARTITION_VIEWS)/pfu_log/final.gds
 pfu_top_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_VIEWS)/pfu_slice/views/pfu_slice.lef \
   $(PARTITION_VIEWS)/pfu_log/views/pfu_log.lef views/droop_thermal_sensor.lef
 
-$(pfu_top_DIR)/final.gds.md5: $(pfu_top_DIR)/final.def $(KLAYOUT_TEMPLATE) $(pfu_top_CELL_GDS) FORCE
+$(pfu_top_DIR)/final.gds.md5: $(pfu_top_DIR)/final.def $(KLAYOUT_TEMPLATE) $(CELL_GDS) $(pfu_top_PARTITION_GDS) flow/lib/merge_gds.py FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/final.gds: $(pfu_top_DIR)/final.gds.md5
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
 	  --output $(pfu_top_DIR)/klayout.lyt --reference-dir $(pfu_top_DIR) --lef-files $(abspath $(pfu_top_LEFS))
-	GDS_ALLOW_EMPTY='(fake|droop_thermal_sensor).*' klayout -zz -rd design_name=pfu_top -rd in_def=$(pfu_top_DIR)/final.def \
-	  -rd in_files="$(pfu_top_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(pfu_top_DIR)/klayout.lyt \
+	GDS_ALLOW_EMPTY='(fake|droop_thermal_sensor|pfu_slice|pfu_log).*' klayout -zz -rd design_name=pfu_top -rd in_def=$(pfu_top_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(pfu_top_DIR)/klayout.lyt \
 	  -rd out_file=$(pfu_top_DIR)/final_stream.gds -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(pfu_top_DIR)/logs/gds.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/gds.log; exit 1; }
-	mv $(pfu_top_DIR)/final_stream.gds $@
+	TOP=pfu_top TOP_GDS=$(pfu_top_DIR)/final_stream.gds BLACK_BOXES='(fakeram|fakeregfile).*|droop_thermal_sensor' \
+	  PARTITIONS="$(foreach name,pfu_slice pfu_log,$(name)=$(PARTITION_VIEWS)/$(name)/final.gds)" \
+	  OUTPUT=$(pfu_top_DIR)/final_merged.gds klayout -zz -r flow/lib/merge_gds.py \
+	  >> $(pfu_top_DIR)/logs/gds.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/gds.log; exit 1; }
+	grep "^merge_gds" $(pfu_top_DIR)/logs/gds.log
+	rm $(pfu_top_DIR)/final_stream.gds
+	mv $(pfu_top_DIR)/final_merged.gds $@
 
 runs/pfu_top_route.png: $(pfu_top_DIR)/final.def flow/lib/picture.py
 	DEF=$< PNG=$@ WIDTH=1200 LEFS="$(abspath $(pfu_top_LEFS))" $(PYTHON_EXE) flow/lib/picture.py > $(pfu_top_DIR)/logs/picture.log 2>&1 || { tail -20 $(pfu_top_DIR)/logs/picture.log; exit 1; }

@@ -83,7 +83,13 @@ if {$::env(ROUTE_FIX_STEP) eq "extract"} {
   }
   set misses [expr {[sta::max_slew_violation_count] + $partition_misses + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts "route fix: round $round, $input extracted, [figures], $partition_misses partition pins over the slew limit"
+  # Hold under the repair's margin is a miss too. Without it the stage ended
+  # on an extraction at +1.0 ps, the inputs of slice 2 at +0.4 ps at FF in
+  # the final report and -1.0 ps flat in shift (route-10's first run).
+  set hold_short [llength [find_timing_paths -path_delay min -slack_max $fix_hold_margin \
+    -group_path_count 10000 -endpoint_path_count 1]]
+  incr misses $hold_short
+  puts "route fix: round $round, $input extracted, [figures], $partition_misses partition pins over the slew limit, $hold_short endpoints under the $fix_hold_margin ps hold margin"
   set handle [open $build_dir/reports/route_fix_misses.txt w]
   puts $handle $misses
   close $handle
@@ -172,6 +178,153 @@ if {$::env(ROUTE_FIX_STEP) eq "removal"} {
   }
   close $handle
   puts "route fix: round $round, [llength $needs] reset pins short of removal in shift"
+  exit
+}
+
+# CLOCK BALANCE ON ROUTED WIRES
+# The clock stage balances on placement estimates. Routed, the partitions'
+# clock pins came 35.5 ps apart at SS (151.9 to 187.4 ps), with 62 to 104 ps
+# of slew at the slices' pins from one BUFx24 over 57 um each, and the port
+# groups 25.6 ps after the top's registers (route-9). Flat timing then missed
+# hold from link inputs by 19.5 ps, since its budgets count from the mean
+# over every register, 23 ps earlier than the top's own. This session reads
+# the extracted SPEF at SS and lists delay buffers for each partition pin,
+# so that its registers arrive with the top's (pin arrival plus the latency
+# behind the pin that the partition's view gives), and for each port group,
+# so that it arrives at the top's mean. Every partition pin gets at least one
+# buffer beside it, which keeps its slew short.
+set clock_tolerance 10.0                  ;# ps at ss
+set clock_step_master BUFx2_ASAP7_75t_L
+set clock_step_estimate 21.0              ;# ps at ss, a BUFx2 beside a pin (route-9, u_log)
+set clock_leaf_reach 5.0                  ;# um from a pin to the buffer beside it
+set clock_list $build_dir/reports/route_fix_clock.txt
+
+# With one corner loaded, the session names it itself.
+proc arrival_ps {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    return [expr {1e12 * [lindex [dict values $corners] 0]}]
+  }
+  error "route fix: no clock arrival at $name"
+}
+
+proc partition_pin_latency_ps {master} {
+  set file $::views_dir/$master/views/${master}_ss.latency.txt
+  if {![file readable $file]} {
+    error "route fix: $file is missing, so the latency behind the clock pin is unknown"
+  }
+  set handle [open $file]
+  set found [regexp {clock pin latency ([0-9.]+) ps} [read $handle] -> latency]
+  close $handle
+  if {!$found} {
+    error "route fix: no clock pin latency in $file"
+  }
+  return $latency
+}
+
+# The delay buffers in front of a pin, nearest first: each a BUFx2 whose
+# output drives that one pin alone.
+proc chain_ahead {iterm reach} {
+  set chain {}
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::clock_step_master} {
+      break
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {$loads != 1 || [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $reach} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+
+# Delay per buffer of a chain as routed, or the estimate without one.
+proc chain_step_ps {chain end} {
+  if {![llength $chain]} {
+    return $::clock_step_estimate
+  }
+  set first [arrival_ps [[lindex $chain end] getName]/A]
+  return [expr {([arrival_ps $end] - $first) / [llength $chain]}]
+}
+
+if {$::env(ROUTE_FIX_STEP) eq "clock"} {
+  open_stage $input ss
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints func
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk] clock pins means
+  set registers_mean [expr {1e12 * [lindex [dict values $means] 0]}]
+  set changes {}
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $partitions} continue
+    set name [$inst getName]/clk
+    set iterm [$inst findITerm clk]
+    set arrival [arrival_ps $name]
+    set registers [expr {$arrival + [partition_pin_latency_ps $master]}]
+    set chain [chain_ahead $iterm $clock_leaf_reach]
+    set step [chain_step_ps $chain $name]
+    set count [expr {round(($registers_mean - $registers) / $step)}]
+    if {abs($registers_mean - $registers) <= $clock_tolerance} {
+      set count 0
+    }
+    if {![llength $chain]} {
+      set count [expr {max(1, $count)}]
+    }
+    set count [expr {max($count, 1 - [llength $chain])}]
+    puts [format "route fix: %s at %.1f ps, registers %.1f ps against the top's %.1f ps at ss, %d buffers beside it, %+d" \
+      $name $arrival $registers $registers_mean [llength $chain] $count]
+    if {$registers - $registers_mean > $clock_tolerance + $step * [llength $chain]} {
+      error [format "route fix: %s registers at %.1f ps, after the top's %.1f ps even without its delay buffers" $name $registers $registers_mean]
+    }
+    if {$count != 0} {
+      lappend changes [list pin $name $count]
+    }
+  }
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_port_group_[0-9]+$} [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set arrival [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]
+    set chain [chain_ahead [$inst findITerm A] 1e9]
+    set step [chain_step_ps $chain [$inst getName]/A]
+    set count [expr {round(($registers_mean - $arrival) / $step)}]
+    if {abs($registers_mean - $arrival) <= $clock_tolerance} {
+      set count 0
+    }
+    set count [expr {max($count, -[llength $chain])}]
+    puts [format "route fix: %s, %d registers at %.1f ps against the top's %.1f ps at ss, %d delay buffers of %.1f ps, %+d" \
+      [$inst getName] [llength $loads] $arrival $registers_mean [llength $chain] $step $count]
+    if {$count != 0} {
+      lappend changes [list group [$inst getName] $count]
+    }
+  }
+
+  set handle [open $clock_list w]
+  foreach change $changes {
+    puts $handle $change
+  }
+  close $handle
+  puts "route fix: round $round, [llength $changes] clock pins and port groups to balance"
   exit
 }
 
@@ -373,6 +526,104 @@ set_max_transition $library_slew_limit [current_design]
 read_constraints func
 set_propagated_clock [all_clocks]
 
+proc rip_up {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Clock balance, as the session above listed it. A buffer added at a
+# partition pin stands just outside the partition's edge; one taken out of a
+# chain leaves its input net to drive the next.
+proc pin_side_point {iterm} {
+  lassign [pin_point $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set gap [ord::microns_to_dbu 1.5]
+  if {$y >= [$box yMax] - $gap} {
+    return [list $x [expr {[$box yMax] + $gap}]]
+  }
+  if {$y <= [$box yMin] + $gap} {
+    return [list $x [expr {[$box yMin] - $gap - [ord::microns_to_dbu 0.27]}]]
+  }
+  if {$x <= [$box xMin] + $gap} {
+    return [list [expr {[$box xMin] - $gap - [ord::microns_to_dbu 1.0]}] $y]
+  }
+  return [list [expr {[$box xMax] + $gap}] $y]
+}
+
+proc add_step_ahead {iterm name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_step_master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend ::clock_nets $net
+}
+
+proc remove_step {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  rip_up $output
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lappend ::clock_nets $input
+}
+
+set clock_nets {}
+set clock_changes 0
+set handle [open $clock_list]
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line kind name count
+  if {$kind eq "pin"} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set chain [chain_ahead $iterm $clock_leaf_reach]
+  } else {
+    set iterm [[$block findInst $name] findITerm A]
+    set chain [chain_ahead $iterm 1e9]
+  }
+  lassign [pin_side_point $iterm] x y
+  for {set index 0} {$index < $count} {incr index} {
+    if {$kind eq "pin"} {
+      add_step_ahead $iterm clock_pin_[regsub -all {\W} $name _]_${round}_$index $x $y
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      add_step_ahead $iterm ${name}_delay_${round}_$index $x $y
+    }
+  }
+  # A chain loses buffers from the end away from its pin.
+  for {set index 0} {$index < -$count} {incr index} {
+    remove_step [lindex $chain end-$index]
+  }
+  incr clock_changes [expr {abs($count)}]
+  puts "route fix: clock $kind $name, [format %+d $count] delay buffers"
+}
+close $handle
+
 # Delay buffers for removal in shift, as the session above found them.
 set handle [open $removal_list]
 foreach line [split [string trim [read $handle]] \n] {
@@ -408,19 +659,11 @@ foreach inst $held {
 }
 check_placement -verbose
 
-proc rip_up {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
 
 set ripped 0
+foreach net $clock_nets {
+  incr ripped [rip_up $net]
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     incr ripped [rip_up [$iterm getNet]]
