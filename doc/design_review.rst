@@ -82,14 +82,16 @@ names the bench test or flow run that covers it.
        top's registers were delayed to 372 ps against the partition pins'
        171 ps (route-6 clock stage). Flat timing across both levels passed in
        both modes on route-6's extracted parasitics, setup +2.8 ps at SS and
-       hold +2.7 ps at FF, the sensor interface included. Open again since
-       route-9 for hold at FF from the link inputs into slice 1's tracker
-       (-11.2 ps flat, +8.4 ps in the top's sign-off): the partitions' clock
-       pins arrive 35.5 ps apart on the routed top, slice 1's the latest.
-       Port skew passes at every level (top 25.6 ps, route-9). Worst paths
-       in ``runs/flat_timing_paths.txt``; cause and next change in *Route 9:
-       the top's new clock stage, SIGNOFF PASS at every level*, section Own
-       checks
+       hold +2.7 ps at FF, the sensor interface included. Open again on
+       route-9 (hold -11.2 ps flat at FF from the link inputs into slice 1,
+       with the partitions' clock pins 35.5 ps apart on the routed top) and
+       closed again on route-10: the partition pins are delayed on the
+       routed, extracted top until each partition's registers arrive with
+       the top's (within 17 ps at SS), and flat timing passes in all four
+       sessions, setup +1.7 ps at SS and hold +2.7 ps at FF, the worst
+       boundary hold +4.4 ps. Port skew passes at every level. Worst paths
+       in ``runs/flat_timing_paths.txt``; cause and change in *Route 10: the
+       top's clock balanced on its routed wires*
    * - DR-7
      - Messages P and Q from two slices fall in one filter set back to back. Q reads
        before P's write lands, takes the same free way and overwrites P. A later P
@@ -193,12 +195,13 @@ names the bench test or flow run that covers it.
        registers is about 372 ps at SS (route-6 clock stage), and the flat
        clock report read 297 to 437 ps over all sinks at SS and 199 to 311 ps
        at FF; the integration notes give the balancing the chip owes. Open
-       again on route-9: the top's port registers' mean is 368.9 ps at SS,
-       while the flat design's mean over every register is 345.9 ps, and
-       flat timing, whose budgets count from that flat mean, fails hold into
-       the top's port registers by 19.5 ps at SS; the top's own sign-off,
-       counting from its own registers, passes them at +5.0 ps. The
-       integration notes give both means
+       again on route-9, where the flat design's mean over every register
+       (345.9 ps at SS) stood 23 ps before the top's own (368.9 ps) and flat
+       hold into the top's port registers failed by 19.5 ps. Closed again on
+       route-10: with the partitions' registers brought to the top's mean
+       on the routed wires and the port groups reset to it, flat timing
+       passes at SS and FF in both modes. The integration notes give the
+       insertion delay
    * - R2-5
      - ``rst_n`` alone in mid-traffic with 200 stalled requests clears every record
        of them, so no command can answer them and their units wait forever.

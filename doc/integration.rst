@@ -269,27 +269,34 @@ Liberty carries the measured latency at each corner.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion delay (route-9)
+   * - ``clk`` insertion delay (route-10)
      - SS
      - FF
    * - Port and top registers, mean
-     - 368.9 ps
-     - 246.6 ps
+     - 369.0 ps
+     - 246.7 ps
+   * - Partitions' registers, mean of each, at SS
+     - 373.6 to 385.9 ps
+     -
    * - All sinks, first to last
-     - 276.7 to 463.8 ps
-     - 187.8 to 321.7 ps
+     - 319.4 to 464.0 ps
+     - 207.4 to 322.0 ps
+   * - All sinks, mean
+     - 388.1 ps
+     - 258.6 ps
 
-The means are sign-off's mean arrival over the top's registers, from which
-the port budgets count, and the ranges are the flat clock report on the
-routed top (``make own-checks``).
-
-In the flat design the partitions' registers set the mean: over all 29,641
-registers it is 345.9 ps at SS and 246.1 ps at FF (route-9), and the five
-partitions' clock pins arrive from 151.9 to 187.4 ps at SS. A chip that
-balances to that flat mean rather than to the top's registers gives the
-link inputs up to 19.5 ps less hold than the block's budgets (*Route 9: the
-top's new clock stage, SIGNOFF PASS at every level*, section Own checks);
-that flat miss is open.
+The first row is the routed top's mean arrival over its own registers, from
+which the block's own sign-off counts the port budgets. The partitions'
+figures are each clock pin's arrival plus the latency behind the pin that
+the partition's view states. The last two rows are the flat clock report on
+the routed top over all 29,657 sinks (``make own-checks``). The flat timing
+check counts the budgets from the mean over the registers among them. The
+partitions' clock pins are
+delayed on the routed top so that their registers arrive with or after the
+top's, and flat timing passes with that flat reference at SS and FF in both
+modes, as the block's sign-off does with its own (*Route 10: the top's
+clock balanced on its routed wires*). A chip that balances its tree to
+either mean therefore meets the budgets as one of those two analyses did.
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of

@@ -421,6 +421,14 @@ stations and partition port registers meet within the 30 ps spread and
 top-to-partition paths need little hold repair. The total is also the figure that
 the chip team balances its own tree against.
 
+The clock stage can only balance on placement estimates, and routed wires moved
+the partitions' clock pins 35.5 ps apart (route-9). The routed top is therefore
+balanced again on its extracted wires: delay buffers beside each partition's
+clock pin bring its registers, reckoned as the pin's arrival plus the latency
+behind the pin that the partition's view states, to within about one buffer of
+the top's mean, and the port groups' delay chains are set to that mean
+(route-10).
+
 With the mean arrival as reference, the external delays split as follows.
 
 .. list-table::

@@ -298,3 +298,13 @@ tree, no routing).
      - 0
      - 1,406 (top)
      - release_1_0.rst
+   * - route-10
+     - pfu_top
+     - route-9's route stage to GDS with the clock balanced on the routed, extracted top (delay buffers beside each partition pin to the top's register mean, port-group chains reset), hold under the repair's margin counted as a miss, and the stream with the partitions merged in; whole sign-off PASS with an empty pending list; flat timing passes in all four sessions (setup +1.7 ps at SS, hold +2.7 ps at FF)
+     - +43.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 1,406
+     - route_10.rst

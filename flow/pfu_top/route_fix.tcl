@@ -192,7 +192,7 @@ if {$::env(ROUTE_FIX_STEP) eq "removal"} {
 # so that its registers arrive with the top's (pin arrival plus the latency
 # behind the pin that the partition's view gives), and for each port group,
 # so that it arrives at the top's mean. Every partition pin gets at least one
-# buffer beside it, which keeps its slew short.
+# buffer beside it, so that no pin hangs on the far end of a branch wire.
 set clock_tolerance 10.0                  ;# ps at ss
 set clock_step_master BUFx2_ASAP7_75t_L
 set clock_step_estimate 21.0              ;# ps at ss, a BUFx2 beside a pin (route-9, u_log)

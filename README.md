@@ -13,22 +13,18 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 (`pfu_slice`), one hardened log partition (`pfu_log`) and the top
 (`pfu_top`), with 23 SRAMs.
 
-![Routed top level (run route-9): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
+![Routed top level (run route-10): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
 
-**Release 1.0.** Every level gives SIGNOFF PASS in a whole `signoff run` of
+**Route 10.** Every level gives SIGNOFF PASS in a whole `signoff run` of
 both modes with an empty pending list: `pfu_slice` and `pfu_log` on their
-route-7 layouts, and `pfu_top` on its route-9 layout with the two partitions
-as their views (`runs/route_9.rst`, recorded in `runs/signoff.csv`).
-The release run, `make -j3 -k signoff RECORD=--release` in a clean checkout,
-rebuilt every level from the RTL and gave SIGNOFF PASS with the release bars
-at all three levels, each within 2% of the record
-(`runs/release_1_0.rst`). The figures below come from the design files of
-commit 073b3ee, which later commits leave unchanged, and from the runs named
-beside them. One of the
-project's own checks is open: flat timing fails on hold from the link inputs
-(-19.5 ps at SS, -11.2 ps at FF), where the top's own sign-off passes (see
-*Open items*). The RTL is frozen (see *RTL freeze* below). Each figure names
-the run that gave it; the runs are listed in `runs/index.rst`.
+route-7 layouts, and `pfu_top` on its route-10 layout with the two partitions
+as their views (`runs/route_10.rst`, recorded in `runs/signoff.csv`). The
+project's own checks all pass, flat timing across both levels included
+(`make own-checks`, `runs/own_checks.txt`). Route-10 changed the top's
+routed-database repair stage and its stream, so the release run of release 1.0
+(`runs/release_1_0.rst`, on the route-9 top) has not been repeated on it.
+The RTL is frozen (see *RTL freeze* below). Each figure names the run that
+gave it; the runs are listed in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -48,7 +44,7 @@ failing test. The planned starting utilizations give these outlines
 | target | specification | measured | run |
 |---|---|---|---|
 | bench runs | all pass | 12 of 12 runs, 16 of 16 bench items | `.ci/run`, route-7 |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | route-9 sign-off; `.ci/run` on a clean clone, route-7 |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | route-10 sign-off; `.ci/run` on a clean clone, route-7 |
 | mutants caught, partition draws | 26 of 30, 14 of 20 in control | slice 100%, 100% in control; log 100%, 90% in control | route-7 sign-off |
 | line and branch coverage | 90% | top bench 98.5%, 98.7%; log run 99.3%, 99.2%; slice run 98.7%, 99.0% | `make ci` on every landing; route-7 sign-off |
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
@@ -56,19 +52,19 @@ failing test. The planned starting utilizations give these outlines
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
 | main clock, log | 1.0 GHz at SS | setup +7.8 ps, hold +7.0 ps (FF), routed and extracted, both modes | route-7 sign-off |
 | main clock, slice | 1.0 GHz at SS | setup +28.0 ps, hold +2.7 ps (FF), routed and extracted, both modes | route-7 sign-off (route-5's layout rebuilt) |
-| main clock, top | 1.0 GHz at SS | setup +3.8 ps (SS), hold +5.0 ps (SS) and +8.4 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 25.6 ps at SS against 50 ps | route-9 sign-off |
-| partition clock latency | one target for all partitions | log 185.3 ps, slice 195.1 ps, at SS routed; port skew log 24.2 ps, slice 39.9 ps against 50 ps | route-7 sign-off |
+| main clock, top | 1.0 GHz at SS | setup +43.1 ps (SS), hold +5.7 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 25.4 ps at SS against 50 ps | route-10 sign-off |
+| partition clock latency | one target for all partitions | log 185.3 ps, slice 195.1 ps, at SS routed (180.5 ps and 173.3 ps behind the clock pin, without the port driver); port skew log 24.2 ps, slice 39.9 ps against 50 ps; at the top each partition's registers within 17 ps after the top's | route-7 sign-off and views; route-10 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | slice 4.4%, log 3.0%, top 3.9%; 3,495 of the whole unit's 82,070 routed cells (4.3%) | `make timing-slvt`, route-9 |
+| SLVT share | at most 25% of cells | slice 4.4%, log 3.0%, top 3.9%; 3,495 of the whole unit's 82,075 routed cells (4.3%) | `make timing-slvt`, route-10 |
 | static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-7 sign-off |
-| static IR drop, top share | 1.5% per rail | VDD 0.69%, VSS 0.88% (6.17 mV), VDD_SENSOR 0.05% in the routed top's whole run, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | route-9 sign-off; route-7 early run |
-| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.31 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-9 |
+| static IR drop, top share | 1.5% per rail | VDD 0.69%, VSS 0.88% (6.17 mV), VDD_SENSOR 0.05% in the routed top's whole run, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | route-10 sign-off; route-7 early run |
+| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.31 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-10 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | slice and log clean (route-7 whole runs; DRC on 82 of 110 and 80 of 81 windows over all draws); top LVS clean, top DRC clean in five draws of 212 windows (505 of its 1,058 windows placed, 198 of the rest in the notch; `runs/drc_windows.txt`), and 167,354 to 184,729 markers a draw of rules that stock blocks break too | route-7 sign-off; route-9 sign-off and `--seed` 1 to 4; release run |
-| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes (chain 10 shifts 1,847 flops in 1,846 cycles); clock reports pass (top clk skew 187.0 ps, slice 100.3 ps, log 74.1 ps at SS; clock pins held to 60 ps at TT); flat timing **fails** on hold in all four sessions (-19.5 ps at SS into the top's port registers, -11.2 ps at FF into slice 1's tracker, both from link inputs), setup +10.1 ps at SS | `make own-checks`, route-9 |
+| DRC and LVS | clean | slice and log clean (route-7 whole runs; DRC on 82 of 110 and 80 of 81 windows over all draws); top LVS clean on route-10's stream, top DRC clean in its whole run's draw of 212 windows and in five draws of route-9's layout (505 of its 1,058 windows placed, 198 of the rest in the notch; `runs/drc_windows.txt`), with 167,354 to 184,729 markers a draw of rules that stock blocks break too | route-7 sign-off; route-10 sign-off; route-9 sign-off and `--seed` 1 to 4 |
+| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes (chain 10 shifts 1,847 flops in 1,846 cycles); clock reports pass (top clk skew 144.6 ps, slice 100.3 ps, log 74.1 ps at SS; clock pins held to 60 ps at TT); flat timing passes in all four sessions, setup +1.7 ps at SS, hold +2.7 ps at FF (worst boundary hold +4.4 ps) | `make own-checks`, route-10 |
 
 Figures that rest on abstract SRAM models, and so are estimates:
 
@@ -93,7 +89,7 @@ from its LEF, and its current from the specification's 2.1 mW (3 mA);
 
 ## Layout pictures
 
-All from run route-9's top and the route-7 partitions, made by
+All from run route-10's top and the route-7 partitions, made by
 `make picture-pfu_top`, `make picture-pfu_slice` and `make picture-pfu_log`.
 
 ![pfu_slice: the four register files on the left and right edges, the tracker's memory at the bottom](runs/pfu_slice_layout.png)
@@ -106,28 +102,22 @@ All from run route-9's top and the route-7 partitions, made by
 
 ## Open items
 
-- **Flat timing** (`make own-checks`, route-9; `runs/route_9.rst`, section
-  Own checks). Setup is positive (+10.1 ps at SS); hold fails in all four
-  sessions, each time from a link input: -19.5 ps at SS into five port
-  registers of `u_registers`, and -11.2 ps at FF into slice 1's tracker.
-  The top's own sign-off, with the partitions as their views, gives the same
-  paths +5.0 and +8.4 ps. The flat budgets count from the register nearest
-  the mean over all 29,641 registers, 345.9 ps at SS against the top's own
-  368.9 ps, and the partitions' clock pins arrive 35.5 ps apart on the
-  routed top (151.9 to 187.4 ps at SS, with 62 to 104 ps of slew at the
-  slices' pins) although the clock stage balanced them within 3.9 ps on its
-  placement estimate. Leaf buffers at the partitions' clock pins, balanced on
-  the routed wires, and port groups set to the flat mean are the next change;
-  both touch the top's clock nets. Route-8's miss was the mirror image
-  (setup -15.0 ps with the top's registers early), so two runs with opposite
-  offsets have missed it.
-
+- **Release run.** Route-10 changed the top's `route_fix` stage, its stream
+  and the partitions' views script, so the release run of release 1.0
+  (`runs/release_1_0.rst`) stands for route-9's top, not route-10's. It has
+  not been repeated on the committed scripts.
+- **Flat timing margins.** Flat timing passes, but with little room on the
+  compute-unit links: setup +1.7 ps at SS from `replay0_ready` into slice
+  0's tracker and boundary hold +4.4 ps at FF in shift. The slices' budget
+  for those inputs leaves them 370 ps inside, and slices 0 and 2 stand 15 to
+  17 ps after the top's registers, since a BUFx2 beside a pin, the
+  smallest step of the balance, adds 18 to 37 ps (`runs/route_10.rst`).
 - **Clock spread.** The slice's clk reaches its sinks from 146 to 246 ps at
-  SS, the log's from 128 to 203 ps, the top's from 276.7 to 463.8 ps
-  (route-9). In the partitions the spread comes from the depth of the gated
+  SS, the log's from 128 to 203 ps, the top's from 319.4 to 464.0 ps
+  (route-10). In the partitions the spread comes from the depth of the gated
   trees and only the memories' lead is needed; the trees were not rebuilt
   tighter. For the top, `runs/clock_spread.rst` traces route-8's spread; it
-  was not traced again on route-9.
+  was not traced again on route-9 or route-10.
 - **DRC windows.** The sign-off deck checks 36 windows of 10 um per run, a
   draw that `--seed` changes. On the route-7 partitions, 25 draws of the log
   covered 80 of its 81 windows and 12 draws of the slice 82 of its 110, with
@@ -148,13 +138,11 @@ All from run route-9's top and the route-7 partitions, made by
   draw (route-7, 18 of 20 in control) a middle timestamp bit that shows after
   2^21 cycles and the upper half cleared out of reset instead of in it
   (`doc/verification.rst`).
-- `make handoff` ran in the release run (38 files and a MANIFEST, clean tree
-  at 073b3ee). The top's stream is written with the partitions' streams
-  among its cell libraries, so each kit cell that the top and the partitions
-  use is read three times and its shapes and labels add up; the merge then
-  copies 67 of them under the prefix `pfu_top_`. The geometry is the same.
-  Streaming the top with the kit's cells alone would end it; that changes
-  the top's GDS and was not done for this release.
+- `make handoff` ran on route-10 (38 files and a MANIFEST). The top's stream
+  is now written with the kit's cells alone and the partitions' streams
+  merged in, and the hand-off's merge copies no kit cell under a new name;
+  route-9's stream, which read each shared kit cell three times, had 67 such
+  copies. Both give the same geometry on every layer.
 - The shared scripts sit in `flow/lib/`, each level's routed-database timing
   ECO in its own `eco.tcl`, and the tree script's `insert_delay_buffer`
   serves the top's clock script too. `route_fix`'s reset delay buffers use a
