@@ -209,9 +209,17 @@ The first run's database gave SIGNOFF PASS as well (30 passed, setup
 +42.0 ps, hold +0.4 ps at FF, port skew 25.3 ps); its figures were recorded
 and then replaced by the second run's.
 
-Only the whole run's own draw of DRC windows was run on this layout; the
-four further draws (``--seed`` 1 to 4) and ``runs/drc_windows.txt`` are
-route-9's.
+Four more draws of the DRC deck on this layout (``signoff run
+signoff/pfu_top.toml -D partition_views=build --only drc --seed N``, N = 1
+to 4, each with its own ``--out``) passed with no judged marker, and
+183,927, 184,146, 171,010 and 166,988 markers of rules that stock blocks
+break too (route-9's draws: 183,888, 184,729, 170,982 and 167,354).
+``flow/checks/drc_windows.py`` placed all 1,060 windows of the five draws,
+506 distinct; 552 of the 1,058 were never drawn, 198 of them wholly in the
+notch (``runs/drc_windows.txt``). On route-9's draws it had placed 505 and
+left two unplaced; eight windows of seeds 2 to 4 came out on different grid
+cells on the two layouts, so the placement by shapes is not exact for every
+window.
 
 Own checks
 ----------
@@ -239,6 +247,8 @@ What was not done
   (checked on the first run's round-3 database).
 - The step of the balance is a BUFx2 beside the pin; finer steps (another
   drive or threshold voltage) were not tried.
+- ``runs/drc_windows.csv`` now holds route-10's rows for the top; route-9's
+  are in the repository's history.
 
 Figures in this record come from ``build/pfu_top/logs/route_fix_*.log``,
 ``reports/final_*.txt``, ``build/signoff/pfu_top-full`` and

@@ -63,7 +63,7 @@ failing test. The planned starting utilizations give these outlines
 | IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.31 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-10 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | slice and log clean (route-7 whole runs; DRC on 82 of 110 and 80 of 81 windows over all draws); top LVS clean on route-10's stream, top DRC clean in its whole run's draw of 212 windows and in five draws of route-9's layout (505 of its 1,058 windows placed, 198 of the rest in the notch; `runs/drc_windows.txt`), with 167,354 to 184,729 markers a draw of rules that stock blocks break too | route-7 sign-off; route-10 sign-off; route-9 sign-off and `--seed` 1 to 4 |
+| DRC and LVS | clean | slice and log clean (route-7 whole runs; DRC on 82 of 110 and 80 of 81 windows over all draws); top LVS clean on route-10's stream, top DRC clean in five draws of 212 windows (506 of its 1,058 windows drawn, 198 of the rest wholly in the notch; `runs/drc_windows.txt`), with 166,988 to 184,146 markers a draw of rules that stock blocks break too | route-7 sign-off; route-10 sign-off and `--seed` 1 to 4 |
 | flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes (chain 10 shifts 1,847 flops in 1,846 cycles); clock reports pass (top clk skew 144.6 ps, slice 100.3 ps, log 74.1 ps at SS; clock pins held to 60 ps at TT); flat timing passes in all four sessions, setup +1.7 ps at SS, hold +2.7 ps at FF (worst boundary hold +4.4 ps) | `make own-checks`, route-10 |
 
 Figures that rest on abstract SRAM models, and so are estimates:
@@ -126,12 +126,11 @@ All from run route-10's top and the route-7 partitions, made by
   log's window 6, and the slice's windows 0, 1, 10 to 13, 16, 21 to 24, 27,
   32, 33, 43, 54, 55, 65, 66, 76, 77, 87, 88, 97, 98 and 106 to 108 (numbered
   by row from the lower left), which hold filler, taps and at most 20 logic
-  cells each. The top's deck drew 212 of its 1,058 windows in the route-9
+  cells each. The top's deck drew 212 of its 1,058 windows in the route-10
   whole run and in four more draws (`--seed` 1 to 4), all without a judged
-  marker. Together they placed 505 windows, and two drawn windows could not
-  be placed on the grid; 553 windows were never drawn, 198 of them wholly in
-  the notch, where the die has no layout. The list is in
-  `runs/drc_windows.txt`.
+  marker. Together they placed 506 windows; 552 windows were never drawn,
+  198 of them wholly in the notch, where the die has no layout. The list is
+  in `runs/drc_windows.txt`.
 - Mutant survivors: in the top's draw `log_filter`'s kept-way flag, which
   holds the design's value in every cycle where it is read, and the log's
   upper timestamp half, which shows only after 2^32 cycles; in the log's own
