@@ -16,10 +16,10 @@ into five port registers of ``u_registers``, -11.2 ps at FF into slice 1's
 tracker), where the top's own sign-off passed the same paths. Its record
 traced the miss to clock arrival: the clock stage balanced the partitions'
 clock pins within 3.9 ps on its placement estimate, and routed they came
-35.5 ps apart, with 62 to 104 ps of slew at the slices' pins. The port
-groups, balanced to the registers' mean on the same estimate, came 20 to
-25 ps after it once routed, because the register tree's wires came out
-faster than estimated and the groups' delay chains did not.
+35.5 ps apart, with 62 to 104 ps of slew at the slices' pins. Two of the
+five port groups, balanced to the registers' mean on the same estimate, came
+21 and 26 ps after it once routed, because the register tree's wires came
+out faster than estimated and the groups' delay chains did not.
 
 Two more causes were found in this run:
 
@@ -27,7 +27,7 @@ Two more causes were found in this run:
   latency from its final report (193.1 ps at SS). That figure counts the
   port driver of the partition's constraints (``set_driving_cell`` BUFx4),
   about 19 ps at SS in the slice (16.3 and 21.8 ps at the two loads of its
-  ``clk`` port). Behind the pin, as the top drives it, the slice's
+  ``clk`` port). Behind the pin, with an ideal edge there, the slice's
   registers arrive 173.3 ps later and the log's 180.5 ps.
 - ``flow/lib/abstract.tcl``, the views script, was listed among every
   stage's setup scripts, so a change to it would have rebuilt every level
