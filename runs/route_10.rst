@@ -170,8 +170,10 @@ The worst setup is ``replay0_ready`` into slice 0's tracker (+1.7 ps). The
 worst hold at FF, +2.7 ps, lies inside the slices
 (``u_queue.u_entries.g_entry[14].value[11]`` to ``g_entry[6].value[63]``),
 the slice's own worst hold in its sign-off; the worst path across a
-boundary is +4.4 ps in shift. Setup on the link inputs into slice 0 and
-hold on those into slice 2 are what is left of the margin, because the
+boundary is +4.4 ps in shift, ``replay1_ready`` into slice 1's tracker
+(``spare_valid_reg``), where the repair's hold buffer went in round 3.
+Setup on the link inputs into slice 0 and hold on those into slice 1 are
+what is left of the margin, because the
 slices' budget for those inputs (600 ps, 0 ps minimum, 370 ps inside) leaves
 them little either way, and slices 0 and 2 stand 15 to 17 ps after the
 top's registers.
