@@ -58,20 +58,48 @@ proc network_pins {} {
   return $pins
 }
 
-# Register clock pins and the clock pins of the macros: every leaf cell that
-# is no kit cell, such as a memory or the sensor. A memory whose Liberty
-# makes it sequential is among the registers already and is counted once.
-proc sink_pins {} {
-  set sinks [all_registers -clock_pins]
+# MACRO AND REGISTER PINS
+# A macro is every leaf cell that is no kit cell, such as a memory or the
+# sensor. A memory whose Liberty makes it sequential is among the registers
+# of all_registers too, and is counted with the macros alone.
+proc macro_pins {} {
+  set pins {}
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name !~ *_ASAP7_75t_*" *] {
     if {[get_property $cell is_hierarchical]} continue
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      if {[sta::is_clock $pin] && $pin ni $sinks} {
-        lappend sinks $pin
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
       }
     }
   }
-  return $sinks
+  return $pins
+}
+
+proc register_pins {macros} {
+  set skipped {}
+  foreach pin $macros {
+    dict set skipped [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $skipped [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Lowest, mean and highest of a list of arrivals, each led by its figure and
+# the pin's name, with the pins of the lowest and the highest.
+proc spread {arrivals} {
+  set sorted [lsort -real -index 0 $arrivals]
+  set total 0.0
+  foreach arrival $sorted {
+    set total [expr {$total + [lindex $arrival 0]}]
+  }
+  lassign [lindex $sorted 0] low low_pin
+  lassign [lindex $sorted end] high high_pin
+  return [list $low [expr {$total / [llength $sorted]}] $high $low_pin $high_pin]
 }
 
 proc clock_names {pin} {
@@ -102,6 +130,20 @@ set status [catch {
   if {![string is double -strict $slew_limit]} {
     error "SLEW_LIMIT is no figure in ps: $slew_limit"
   }
+  foreach variable {SKEW_LIMIT SKEW_CORNER SKEW_CLOCKS} {
+    if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+      error "$variable is not set"
+    }
+  }
+  set skew_limit $::env(SKEW_LIMIT)
+  set skew_corner $::env(SKEW_CORNER)
+  set skew_clocks $::env(SKEW_CLOCKS)
+  if {![string is double -strict $skew_limit] || !($skew_limit >= 0 && $skew_limit < 1e6)} {
+    error "SKEW_LIMIT is no figure in ps: $skew_limit"
+  }
+  if {$skew_corner ni $corners} {
+    error "SKEW_CORNER $skew_corner is none of the corners $corners"
+  }
   if {[info commands ::ord::get_db] ne ""} {
     open_platform $corner
     read_db [input_file ODB]
@@ -121,18 +163,27 @@ set status [catch {
 
   # INSERTION DELAY
   # The arrival of the rising edge at each sink, midway between its early and
-  # late arrival. A sink that a clock reaches with no rising edge is counted
-  # apart, since none of its paths are timed.
-  set arrivals {}
+  # late arrival, kept apart for registers and macros. A sink that a clock
+  # reaches with no rising edge is counted apart, since none of its paths are
+  # timed.
+  set macros [macro_pins]
+  set registers [register_pins $macros]
+  array set arrivals {registers {} macros {}}
   set edgeless {}
-  foreach pin [sink_pins] {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    foreach name [clock_names $pin] {
-      if {abs($early) > 1e6 || abs($late) > 1e6} {
-        dict lappend edgeless $name [get_full_name $pin]
-      } else {
-        dict lappend arrivals $name [expr {($early + $late) / 2.0}]
+  foreach kind {registers macros} {
+    foreach pin [set $kind] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      foreach name [clock_names $pin] {
+        if {abs($early) > 1e6 || abs($late) > 1e6} {
+          dict lappend edgeless $name [get_full_name $pin]
+          continue
+        }
+        set arrival [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+        if {$kind eq "macros"} {
+          lappend arrival [get_property [get_cells -of_objects $pin] ref_name]
+        }
+        dict lappend arrivals($kind) $name $arrival
       }
     }
   }
@@ -151,7 +202,7 @@ set status [catch {
   }
   set transitions {}
   set over_signoff {}
-  foreach pin [sink_pins] {
+  foreach pin [concat $registers $macros] {
     set slew [get_property $pin slew_max]
     foreach name [clock_names $pin] {
       if {![dict exists $transitions $name] || $slew > [lindex [dict get $transitions $name] 0]} {
@@ -163,19 +214,26 @@ set status [catch {
     }
   }
 
-  # ONE LINE A CLOCK
+  # TWO LINES A CLOCK
+  # The clock line carries the registers, the line below it the macros. A
+  # failure of the session fails every clock, that of one clock its own line.
+  set session_failures [llength $failures]
   foreach clock [all_clocks] {
     set name [get_property $clock name]
     set limit [expr {[dict exists $transition_limits $name] ? "[dict get $transition_limits $name] ps in the SDC" : "none in the SDC"}]
-    if {![dict exists $arrivals $name]} {
+    set register_arrivals {}
+    set macro_arrivals {}
+    if {[dict exists $arrivals(registers) $name]} {
+      set register_arrivals [dict get $arrivals(registers) $name]
+    }
+    if {[dict exists $arrivals(macros) $name]} {
+      set macro_arrivals [dict get $arrivals(macros) $name]
+    }
+    if {![llength $register_arrivals] && ![llength $macro_arrivals]} {
       fail "$level $corner $mode $name: reaches no register or macro"
       lappend lines [format "FAIL %-9s %-3s %-5s %-7s reaches no register or macro" $level $corner $mode $name]
       continue
     }
-    set values [dict get $arrivals $name]
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     lassign {0.0 none} worst worst_pin
     if {[dict exists $transitions $name]} {
       lassign [dict get $transitions $name] worst worst_pin
@@ -191,7 +249,7 @@ set status [catch {
       }
       set beside " ([join $others {, }])"
     }
-    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+    set verdict [expr {$session_failures ? "FAIL" : "PASS"}]
     if {[dict exists $edgeless $name]} {
       set verdict FAIL
       set pins [dict get $edgeless $name]
@@ -209,9 +267,57 @@ set status [catch {
       fail [format "%s %s %s %s: %d clock pins over the sign-off limit of %s ps at %s, worst %.1f ps at %s" \
         $level $corner $mode $name [llength $pins] $slew_limit $slew_corner {*}[lindex $pins 0]]
     }
-    lappend lines [format "%-4s %-9s %-3s %-5s %-7s sinks %5d  insertion %5.1f / %5.1f / %5.1f ps  skew %5.1f ps  clock-pin slew %5.1f ps at %s%s, limit %s ps at %s, %s" \
-      $verdict $level $corner $mode $name [llength $values] $low $mean $high [expr {$high - $low}] \
+
+    # Register skew
+    set judged [expr {$name in $skew_clocks}]
+    if {[llength $register_arrivals]} {
+      lassign [spread $register_arrivals] low mean high low_pin high_pin
+      set skew [expr {$high - $low}]
+      set insertion [format "insertion %5.1f / %5.1f / %5.1f ps  skew %5.1f ps" $low $mean $high $skew]
+      if {!$judged} {
+        append insertion ", limit on [join $skew_clocks {, }] only"
+      } elseif {$corner ne $skew_corner} {
+        append insertion ", limit applies at $skew_corner"
+      } else {
+        append insertion ", limit $skew_limit ps at $skew_corner"
+        if {$skew > $skew_limit} {
+          set verdict FAIL
+          fail [format "%s %s %s %s: register skew %.1f ps over the limit of %s ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
+            $level $corner $mode $name $skew $skew_limit $low $low_pin $high $high_pin]
+        }
+      }
+    } else {
+      set insertion "insertion none"
+      if {$judged} {
+        set verdict FAIL
+        fail "$level $corner $mode $name: reaches no register, so its skew cannot be judged"
+      }
+    }
+    lappend lines [format "%-4s %-9s %-3s %-5s %-7s registers %5d  %s  clock-pin slew %5.1f ps at %s%s, limit %s ps at %s, %s" \
+      $verdict $level $corner $mode $name [llength $register_arrivals] $insertion \
       $worst $worst_pin $beside $slew_limit $slew_corner $limit]
+
+    # Macros and their lead on the register mean
+    set masters {}
+    foreach arrival $macro_arrivals {
+      dict incr masters [lindex $arrival 2]
+    }
+    set kinds [join [lmap {master count} [lsort -stride 2 $masters] {list $master $count}] {, }]
+    if {![llength $macro_arrivals]} {
+      set figures "arrival none"
+    } else {
+      lassign [spread $macro_arrivals] macro_low macro_mean macro_high
+      set figures [format "arrival %5.1f / %5.1f / %5.1f ps" $macro_low $macro_mean $macro_high]
+      if {[llength $register_arrivals]} {
+        append figures [format "  lead on the register mean %5.1f / %5.1f / %5.1f ps" \
+          [expr {$mean - $macro_high}] [expr {$mean - $macro_mean}] [expr {$mean - $macro_low}]]
+      } else {
+        append figures "  no register to lead"
+      }
+      append figures "  ($kinds)"
+    }
+    lappend lines [format "%-4s %-9s %-3s %-5s %-7s macros    %5d  %s" \
+      "" $level $corner $mode $name [llength $macro_arrivals] $figures]
   }
 } message]
 if {$status} {

@@ -62,8 +62,20 @@ flat_timing_command = $(call timing_flat_env,$$corner) CORNER=$$corner MODE=$$mo
 # A partition opens its routed database in OpenROAD, the top is read flat.
 # Sign-off holds clock-pin slew at the typical corner to 60 ps on ASAP7.
 TIMING_CLOCK_SLEW ?= 60
+
+# Register skew at SS, each partition alone and every register of the unit
+# in the flat top. Only clk is judged. hclk reaches under a hundred registers
+# of the AHB side and sns_clk the sensor alone, so their skew is printed but
+# not judged.
+TIMING_SKEW_CORNER := ss
+TIMING_SKEW_CLOCKS := clk
+TIMING_CLOCK_SKEW_pfu_slice ?= 40
+TIMING_CLOCK_SKEW_pfu_log ?= 40
+TIMING_CLOCK_SKEW_pfu_top ?= 70
+
 clock_session = LEVEL=$(1) CORNER=$$corner MODE=$$mode SDC=$(TIMING_CONSTRAINTS)/$(1)/$$mode.sdc STEM=$$stem \
-  CORNERS="$(TIMING_CORNERS)" SLEW_CORNER=tt SLEW_LIMIT=$(TIMING_CLOCK_SLEW)
+  CORNERS="$(TIMING_CORNERS)" SLEW_CORNER=tt SLEW_LIMIT=$(TIMING_CLOCK_SLEW) \
+  SKEW_CORNER=$(TIMING_SKEW_CORNER) SKEW_CLOCKS="$(TIMING_SKEW_CLOCKS)" SKEW_LIMIT="$(TIMING_CLOCK_SKEW_$(1))"
 clock_command = $(if $(filter $(TIMING_TOP),$(1)),\
   $(call timing_flat_env,$$corner) $(call clock_session,$(1)) $(TIMING_STA) flow/checks/clock_report.tcl,\
   DESIGN=$(1) BUILD_DIR=$(TIMING_DIR)/clock/$(1) ODB=$($(1)_FINAL_ODB) SPEF=$($(1)_SPEF_DIR)/final_$$corner.spef \
