@@ -102,6 +102,19 @@ All from run route-10's top and the route-7 partitions, made by
 
 ## Open items
 
+- **Clean checkout.** No clean checkout has yet passed `make signoff` end to
+  end. A clean checkout of 03decb5 with an empty build folder and the lock
+  beside it ran `make -j3 -k signoff RECORD=--release THREADS=4` in about 5.5
+  hours. Its three `signoff run --release` gave SIGNOFF PASS with `lock` and
+  `record` passing (top setup +38.2 ps, hold +4.6 ps at FF), and `make
+  handoff` wrote its 38 files, but the own check `timing-flat` failed with
+  setup -3.1 ps (TNS -13.3 ps) at SS in func, from `replay1_ready` into
+  `u_slice1/u_tracker.out_record[*]`, where route-10's incremental build
+  reads +1.7 ps. That top's `route_fix` ended after round 3 where route-10's
+  ended after round 4, so the top's build does not repeat exactly. Release
+  1.0's run had failed flat hold. Every route-10 figure in this README comes
+  from the incremental build, and the row `timing-flat` in `signoff/pending`
+  holds the clean checkout's figure.
 - **Release run.** Route-10 changed the top's `route_fix` stage, its stream
   and the partitions' views script, so the release run of release 1.0
   (`runs/release_1_0.rst`) stands for route-9's top, not route-10's. It has
