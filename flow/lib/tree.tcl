@@ -1,9 +1,14 @@
 # LATENCY TARGET
 # Mean register arrival in ps at the slow corner from the partition's clk
 # pin, common to every partition so that the top balances one figure. The
-# slice's tree sets it and the log's root is delayed to it.
-set clock_latency_target 200.0
+# slice's balanced tree sets it and the log's root is delayed to it.
+set clock_latency_target 230.0
 set clock_latency_tolerance 10.0
+
+# BALANCE STEPS
+set clock_balance_buffer BUFx2_ASAP7_75t_L
+set clock_balance_step 15.0               ;# ps at ss, a BUFx2 ahead of a gate or leaf
+set clock_memory_lead 60.0                ;# ps at ss ahead of the registers' mean
 
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
@@ -99,6 +104,49 @@ proc hang_macro_clocks {detached buffer} {
   }
 }
 
+# MEMORY LEAD
+# The memories' inputs need 50 ps of hold at every corner, more than a
+# register's, and their read paths have time to spare. Each memory buffer
+# moves up the tree a level at a time until the memory leads the registers'
+# mean by the given figure, so that its inputs need few hold buffers.
+proc pin_arrival_ps {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set vertex [lindex [$pin vertices] 0]
+  sta::worst_slack_cmd max
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    return [expr {1e12 * [dict get $corners $corner]}]
+  }
+  error "clock: no clock arrival at [$iterm getInst] [[$iterm getMTerm] getName]"
+}
+
+proc lead_macro_clocks {corner lead_ps levels} {
+  set block [ord::get_db_block]
+  set mean [clock_mean_ps $corner]
+  foreach cell [$block getInsts] {
+    if {![string match clock_memory_* [$cell getName]]} continue
+    set load ""
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { set load $iterm }
+    }
+    for {set level 0} {$level < $levels} {incr level} {
+      set arrival [pin_arrival_ps $load $corner]
+      if {$mean - $arrival >= $lead_ps} break
+      set input [$cell findITerm A]
+      set driver ""
+      foreach other [[$input getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+    }
+    puts [format "clock: %s leads the registers by %.1f ps at %s after %d moves" \
+      [[$load getInst] getName] [expr {$mean - [pin_arrival_ps $load $corner]}] $corner $level]
+  }
+}
+
 # DELAY BUFFERS
 # A buffer placed at a point that takes over the given loads of a clock net,
 # or every load when none is given.
@@ -143,35 +191,149 @@ proc split_means {corner test} {
   return [list [apply $average $inside] [apply $average $outside] [llength $inside]]
 }
 
-# BALANCE OF UNGATED REGISTERS
-# The tree builder balances the ungated registers against the gates' clock
-# pins, so those registers arrive a gate and a gated tree early. Their own
-# subtree is delayed until they meet the gated registers, since port
-# registers of both kinds must stay within the port-skew limit.
-proc balance_ungated {corner tolerance_ps buffer} {
-  set block [ord::get_db_block]
-  set net [$block findNet clk_regs]
-  if {$net eq "NULL"} {
-    puts "clock: no ungated register tree"
-    return
+# BALANCE THROUGH THE GATES
+# The tree builder balances each net that it is given on its own, so the
+# registers of a small gate arrive well before those of a gated tree, and
+# the gated trees differ by their depth. Each pass gives the highest driver
+# whose registers all still arrive a step or more before the target a delay
+# buffer ahead of its input, and moves a gate whose registers arrive a step
+# late onto the net above its driver, in the first pass only, since each
+# move loads the upper tree. A driver of registers alone is judged by their
+# mean.
+proc clock_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
+  return $chain
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# A tree buffer that drives several gates directly takes their common delay
+# ahead of it, one buffer that always toggles in place of one for each gate.
+proc drives_gates {node count} {
+  set gates 0
+  foreach iterm [[[$node findITerm [expr {[string match ICG* [[$node getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+      incr gates
     }
   }
-  set ::ungated_nets [lmap item [tree_nets $net] {$item getName}]
-  set test {apply {{name} {expr {$name in $::ungated_nets}}}}
-  lassign [split_means $corner $test] ungated gated count
+  return [expr {$gates >= $count}]
+}
+
+proc balance_through_gates {corner target_ps step_ps buffer passes {gate_group 4}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
   set added 0
-  while {$gated - $ungated > $tolerance_ps} {
-    set net [insert_delay_buffer $net $buffer clock_ungated_delay_$added $x $y]
-    lappend ::ungated_nets [$net getName]
-    incr added
-    lassign [split_means $corner $test] ungated gated count
+  set moved 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    lassign [::clock_arrival::measure clk] clock pins means
+    set needs [dict create]
+    set parent [dict create]
+    set leaf [dict create]
+    set above_gate [dict create]
+    dict for {pin corners} $pins {
+      set need [expr {$target_ps - [dict get $corners $corner] * 1e12}]
+      set chain [clock_chain [sta::sta_to_db_pin $pin]]
+      if {![llength $chain]} continue
+      dict set leaf [lindex $chain 0] 1
+      set gated 0
+      for {set i 0} {$i < [llength $chain]} {incr i} {
+        set node [lindex $chain $i]
+        dict lappend needs $node $need
+        if {$gated} {
+          dict set above_gate $node 1
+        }
+        if {[string match ICG* [[$node getMaster] getName]]} {
+          set gated 1
+        }
+        if {$i + 1 < [llength $chain]} {
+          dict set parent $node [lindex $chain [expr {$i + 1}]]
+        }
+      }
+    }
+    set value [dict create]
+    dict for {node list} $needs {
+      if {[dict exists $leaf $node] && ![string match ICG* [[$node getMaster] getName]]} {
+        dict set value $node [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+      } else {
+        dict set value $node [tcl::mathfunc::min {*}$list]
+      }
+    }
+    set changes 0
+    dict for {node need} $value {
+      if {[dict exists $above_gate $node] && ![drives_gates $node $gate_group]} continue
+      set up [expr {[dict exists $parent $node] ? [dict get $parent $node] : ""}]
+      if {$up eq ""} continue
+      if {(![dict exists $above_gate $up] || [drives_gates $up $gate_group]) && [dict exists $parent $up] && [dict get $value $up] >= 0.8 * $step_ps} continue
+      set gate [string match ICG* [[$node getMaster] getName]]
+      if {$need >= 0.8 * $step_ps} {
+        # Below a gate the delay toggles only while the gate is enabled.
+        set name clock_balance_$added
+        set cell [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        lassign [$node getLocation] x y
+        if {$gate} {
+          set net [[$node findITerm GCLK] getNet]
+          set sum_x 0
+          set sum_y 0
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              lassign [[$iterm getInst] getLocation] load_x load_y
+              incr sum_x $load_x
+              incr sum_y $load_y
+              incr loads
+              $iterm disconnect
+              $iterm connect $output
+            }
+          }
+          [$cell findITerm A] connect $net
+          set x [expr {($x + $sum_x) / ($loads + 1)}]
+          set y [expr {($y + $sum_y) / ($loads + 1)}]
+        } else {
+          set input [clock_input $node]
+          set net [$input getNet]
+          $input disconnect
+          $input connect $output
+          [$cell findITerm A] connect $net
+        }
+        [$cell findITerm Y] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr added
+        incr changes
+      } elseif {$pass == 0 && $gate && [regexp {^BUF} [[$up getMaster] getName]]} {
+        set list [dict get $needs $node]
+        if {[tcl::mathop::+ {*}$list] / [llength $list] <= -0.6 * $step_ps} {
+          set input [clock_input $node]
+          $input disconnect
+          $input connect [[clock_input $up] getNet]
+          incr moved
+          incr changes
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock: balance pass %d, %d changes" $pass $changes]
+    if {!$changes} break
   }
-  puts [format "clock: %d delay buffers ahead of %d ungated registers, %.1f ps against %.1f ps gated at %s" \
-    $added $count $ungated $gated $corner]
+  puts [format "clock: %d balance buffers and %d gates moved up towards %.1f ps at %s" $added $moved $target_ps $corner]
 }
 
 # ROOT DELAY
@@ -181,6 +343,12 @@ proc balance_ungated {corner tolerance_ps buffer} {
 proc clock_mean_ps {corner} {
   lassign [::clock_arrival::measure clk] clock pins means
   return [expr {[dict get $means $corner] * 1e12}]
+}
+
+proc median_arrival_ps {corner} {
+  lassign [::clock_arrival::measure clk] clock pins means
+  set sorted [lsort -real [lmap {pin corners} $pins {dict get $corners $corner}]]
+  return [expr {1e12 * [lindex $sorted [expr {[llength $sorted] / 2}]]}]
 }
 
 proc pad_clock_root {target_ps tolerance_ps corner buffer} {
@@ -345,6 +513,35 @@ proc remove_dead_buffers {candidates} {
   puts "scan: $removed buffers of the old order removed"
 }
 
+# REGISTER SPREAD
+# Register arrival at each corner on placement parasitics, and each memory's
+# lead on the registers' mean.
+proc report_register_spread {stage} {
+  global build_dir
+  set lines {}
+  lassign [::clock_arrival::measure clk] clock pins means
+  dict for {corner seconds} $means {
+    set values [lmap {pin corners} $pins {expr {1e12 * [dict get $corners $corner]}}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend lines [format "%s registers %d, arrival %.1f / %.1f / %.1f ps, skew %.1f ps" \
+      $corner [llength $values] $low [expr {$seconds * 1e12}] $high [expr {$high - $low}]]
+    foreach cell [[ord::get_db_block] getInsts] {
+      if {![string match clock_memory_* [$cell getName]]} continue
+      foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [pin_arrival_ps $iterm $corner]
+        lappend lines [format "%s memory %s/%s %.1f ps, lead %.1f ps" $corner [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] $arrival [expr {$seconds * 1e12 - $arrival}]]
+      }
+    }
+  }
+  set handle [open $build_dir/reports/$stage.spread.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
 # HOLD CAUSES
 # Hold violations at the fast corner before repair, by kind of endpoint.
 proc report_hold_causes {stage} {
@@ -375,6 +572,7 @@ proc report_hold_causes {stage} {
 proc build_clock_stage {} {
   global scan_in scan_out clock_root_buffer clock_buffers clock_gate_min_sinks
   global clock_latency_target clock_latency_tolerance clock_hold_margin
+  global clock_balance_step clock_balance_buffer clock_memory_lead
   open_stage place {ss ff}
   read_constraints func
 
@@ -388,9 +586,13 @@ proc build_clock_stage {} {
     -sink_clustering_enable -clk_nets [join [concat clk $large] " "]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  balance_ungated ss $clock_latency_tolerance $clock_root_buffer
   hang_macro_clocks $detached $clock_root_buffer
   estimate_parasitics -placement
+
+  # BALANCE
+  # The registers meet at their median arrival.
+  balance_through_gates ss [median_arrival_ps ss] $clock_balance_step $clock_balance_buffer 8
+  lead_macro_clocks ss $clock_memory_lead 4
   pad_clock_root $clock_latency_target $clock_latency_tolerance ss $clock_root_buffer
   repair_clock_nets
   detailed_placement
@@ -405,6 +607,7 @@ proc build_clock_stage {} {
   read_constraints func
   estimate_parasitics -placement
   report_clock_latency_summary clock
+  report_register_spread clock
   report_hold_causes clock
 
   # REPAIR
