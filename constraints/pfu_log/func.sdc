@@ -29,6 +29,11 @@ set_load 5 [all_outputs]
 # buffers. The channel and register ports give half the cycle to the top's
 # station or register and half to the log. The reset gets 600 ps for the
 # top's distribution from its synchronizer.
+#
+# The top's arbiter station, sequencer and register flops launch the channel
+# and register inputs at the registers' mean, and their clock-to-output alone
+# is 22 ps or more at FF, so those inputs count 10 ps of it as their minimum
+# delay. The test ports and the AXI port keep none.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -39,10 +44,13 @@ set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 450 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
-set top_inputs [get_ports {msg_valid msg_record* msg_marker msg_slice* clr_valid clr_by_asid clr_key* fb_enable fb_base* fb_size* fb_get* err_clear test_mode scan_en scan_in*}]
+set top_inputs [get_ports {msg_valid msg_record* msg_marker msg_slice* clr_valid clr_by_asid clr_key* fb_enable fb_base* fb_size* fb_get* err_clear}]
 set top_outputs [get_ports {msg_ready clr_done marker_seen* fb_put* err_active err_resp* evt_duplicate evt_cleared evt_entry scan_out*}]
 set_input_delay {*}$outside -max 500 $top_inputs
-set_input_delay {*}$outside -min 0 $top_inputs
+set_input_delay {*}$outside -min 10 $top_inputs
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 500 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 500 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 

@@ -29,8 +29,12 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports -filter "direction == input" {msg_* clr_* fb_* err_clear axi_* rst_n test_mode scan_en scan_in*}]
+set inputs [get_ports -filter "direction == input" {axi_* rst_n test_mode scan_en scan_in*}]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# The top's flops launch these, as in func.
+set station_inputs [get_ports -filter "direction == input" {msg_* clr_* fb_* err_clear}]
+set_input_delay {*}$outside -max 2500 $station_inputs
+set_input_delay {*}$outside -min 10 $station_inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -29,6 +29,11 @@ set_load 5 [all_outputs]
 # The page and command links give half the cycle to the top's channel station
 # and half to the slice, as do the test ports beside them. The reset gets
 # 600 ps for the top's distribution from its synchronizer.
+#
+# The channel station's flops launch the page and command inputs at the
+# registers' mean, and their clock-to-output alone is 22 ps or more at FF, so
+# those inputs count 10 ps of it as their minimum delay. The test ports and
+# the links from the unit's own ports keep none.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -39,10 +44,13 @@ set_input_delay {*}$outside -min 0 $unit_inputs
 set_output_delay {*}$outside -max 600 $unit_outputs
 set_output_delay {*}$outside -min 0 $unit_outputs
 
-set channel_inputs [get_ports {page_ready cmd_valid cmd_cancel cmd_by_asid cmd_key* test_mode scan_en scan_in*}]
+set channel_inputs [get_ports {page_ready cmd_valid cmd_cancel cmd_by_asid cmd_key*}]
 set channel_outputs [get_ports {page_valid page_record* page_marker cmd_done scan_out*}]
 set_input_delay {*}$outside -max 500 $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
+set_input_delay {*}$outside -min 10 $channel_inputs
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 500 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 500 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 

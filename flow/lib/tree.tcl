@@ -365,51 +365,82 @@ proc pad_clock_root {target_ps tolerance_ps corner buffer} {
 }
 
 # SCAN ORDER BY LEAF
-# Neighbours on a chain that hang on different leaves see the leaves' skew as
-# hold time, and the placed snake changes leaf every few flops. After the tree
-# the chains are stitched again leaf by leaf, leaves in a snake over their
-# centres, so only one hop in each leaf crosses to another.
+# Neighbours on a chain that hang on different leaves see the leaves' skew
+# and the derate on the clock path that they do not share as hold time, and
+# the placed snake changes leaf every few flops. After the tree the chains
+# are stitched again leaf by leaf, the leaves in the order of a walk down the
+# tree, so that a hop between leaves mostly joins two leaves of one driver.
 proc leaf_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   return [$net getName]
 }
 
+# Leaf nets below a clock net, depth first, each driver's branches from
+# left to right.
+proc tree_leaves {net} {
+  set branches {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      set leaf 1
+      continue
+    }
+    if {$output eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend branches [list $x $y $output]
+  }
+  set found [expr {$leaf ? [list [$net getName]] : {}}]
+  foreach branch [lsort -integer -index 0 $branches] {
+    lappend found {*}[tree_leaves [lindex $branch 2]]
+  }
+  return $found
+}
+
 proc scan_chain_order {} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set band [expr {8 * $row_height}]
   set members [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     dict lappend members [leaf_of $inst] $inst
   }
-  set leaves {}
-  dict for {leaf insts} $members {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+  set leaves [tree_leaves [[$block findBTerm clk] getNet]]
+  foreach leaf [dict keys $members] {
+    if {$leaf ni $leaves} {
+      lappend leaves $leaf
     }
-    set x [expr {$sum_x / [llength $insts]}]
-    set y [expr {$sum_y / [llength $insts]}]
-    set row [expr {$y / $band}]
-    lappend leaves [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
   }
-  set leaves [lsort -integer -index 1 $leaves]
-  set leaves [lsort -integer -index 0 $leaves]
+
+  # Each leaf's flops in a snake over its rows, begun at the end nearer the
+  # last flop of the leaf before.
   set order {}
-  foreach entry $leaves {
+  foreach leaf $leaves {
+    if {![dict exists $members $leaf]} continue
     set sorted {}
-    foreach inst [dict get $members [lindex $entry 2]] {
+    foreach inst [dict get $members $leaf] {
       lassign [$inst getLocation] x y
       set row [expr {$y / $row_height}]
       lappend sorted [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     set sorted [lsort -integer -index 1 $sorted]
     set sorted [lsort -integer -index 0 $sorted]
-    lappend order {*}[lmap item $sorted {lindex $item 2}]
+    set flops [lmap item $sorted {lindex $item 2}]
+    if {[llength $order]} {
+      lassign [[lindex $order end] getLocation] end_x end_y
+      lassign [[lindex $flops 0] getLocation] first_x first_y
+      lassign [[lindex $flops end] getLocation] last_x last_y
+      if {abs($last_x - $end_x) + abs($last_y - $end_y) < abs($first_x - $end_x) + abs($first_y - $end_y)} {
+        set flops [lreverse $flops]
+      }
+    }
+    lappend order {*}$flops
   }
   return $order
 }
