@@ -62,10 +62,39 @@ foreach name $names {
   puts "route eco: net $name ripped up"
 }
 
+# The router can stop on a pin of an untouched net that lost its access point
+# (DRT-1231). That net loses its wires too and the route runs again.
+proc access_pin_net {message} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
+    return ""
+  }
+  set split [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "route eco: no instance for pin $pin"
+  }
+  return [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+}
+
 if {$ripped} {
   set_thread_count $eco_threads
-  detailed_route -output_drc $build_dir/reports/route_eco.drc.rpt \
-    -droute_end_iter $eco_iterations -verbose 1
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/route_eco.drc.rpt \
+      -droute_end_iter $eco_iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set net [access_pin_net "$log\n$message"]
+    if {$net eq "" || $net eq "NULL" || $attempt >= 5} {
+      error "route eco: $message"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr ripped
+    puts "route eco: net [$net getName] ripped up for a pin without access point"
+  }
   check_antennas
   lassign [marker_nets $build_dir/reports/route_eco.drc.rpt] left
   puts "route eco: $ripped nets routed again, $markers markers before and $left after"
