@@ -52,8 +52,13 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.01, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["axi_*", "rst_n", "test_mode", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "axi_*"
@@ -66,8 +71,16 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
+# The top's flops launch the channel and register inputs, and their
+# clock-to-output counts 10 ps as minimum delay.
 [[timing.port]]
-name = ["msg_*", "clr_*", "marker_seen*", "fb_*", "err_*", "evt_*", "test_mode", "scan_*"]
+name = ["msg_*", "clr_*", "marker_seen*", "fb_*", "err_*", "evt_*"]
+modes = ["func"]
+input_ns = [0.01, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["test_mode", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]

@@ -46,8 +46,13 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.01, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["fault_*", "replay_*", "rst_n", "test_mode", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["fault_*", "replay_*", "rst_n"]
@@ -55,8 +60,16 @@ modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 
+# The channel station's flops launch the page and command inputs, and their
+# clock-to-output counts 10 ps as minimum delay.
 [[timing.port]]
-name = ["page_*", "cmd_*", "test_mode", "scan_*"]
+name = ["page_*", "cmd_*"]
+modes = ["func"]
+input_ns = [0.01, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["test_mode", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]

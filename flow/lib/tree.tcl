@@ -235,7 +235,7 @@ proc drives_gates {node count} {
   return [expr {$gates >= $count}]
 }
 
-proc balance_through_gates {corner target_ps step_ps buffer passes {gate_group 4}} {
+proc balance_through_gates {corner target_ps step_ps buffer passes {gate_group 4} {move_gates 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set added 0
@@ -283,7 +283,11 @@ proc balance_through_gates {corner target_ps step_ps buffer passes {gate_group 4
       set gate [string match ICG* [[$node getMaster] getName]]
       if {$need >= 0.8 * $step_ps} {
         # Below a gate the delay toggles only while the gate is enabled.
-        set name clock_balance_$added
+        set index $added
+        while {[$block findInst clock_balance_$index] ne "NULL"} {
+          incr index
+        }
+        set name clock_balance_$index
         set cell [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
@@ -318,7 +322,7 @@ proc balance_through_gates {corner target_ps step_ps buffer passes {gate_group 4
         $cell setPlacementStatus PLACED
         incr added
         incr changes
-      } elseif {$pass == 0 && $gate && [regexp {^BUF} [[$up getMaster] getName]]} {
+      } elseif {$move_gates && $pass == 0 && $gate && [regexp {^BUF} [[$up getMaster] getName]]} {
         set list [dict get $needs $node]
         if {[tcl::mathop::+ {*}$list] / [llength $list] <= -0.6 * $step_ps} {
           set input [clock_input $node]
@@ -626,6 +630,12 @@ proc build_clock_stage {} {
   lead_macro_clocks ss $clock_memory_lead 4
   pad_clock_root $clock_latency_target $clock_latency_tolerance ss $clock_root_buffer
   repair_clock_nets
+  detailed_placement
+
+  # The repeaters and the legal places move the arrivals, so the balance runs
+  # once more on the placed tree, without moving gates.
+  estimate_parasitics -placement
+  balance_through_gates ss [median_arrival_ps ss] $clock_balance_step $clock_balance_buffer 4 4 0
   detailed_placement
 
   # SCAN ORDER
