@@ -9,6 +9,7 @@ set clock_latency_tolerance 10.0
 set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step 15.0               ;# ps at ss, a BUFx2 ahead of a gate or leaf
 set clock_memory_lead 60.0                ;# ps at ss ahead of the registers' mean
+set clock_pad_buffer BUFx4_ASAP7_75t_L    ;# a root delay drives the root buffer alone
 
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
@@ -607,7 +608,7 @@ proc report_hold_causes {stage} {
 proc build_clock_stage {} {
   global scan_in scan_out clock_root_buffer clock_buffers clock_gate_min_sinks
   global clock_latency_target clock_latency_tolerance clock_hold_margin
-  global clock_balance_step clock_balance_buffer clock_memory_lead
+  global clock_balance_step clock_balance_buffer clock_memory_lead clock_pad_buffer
   open_stage place {ss ff}
   read_constraints func
 
@@ -628,7 +629,7 @@ proc build_clock_stage {} {
   # The registers meet at their median arrival.
   balance_through_gates ss [median_arrival_ps ss] $clock_balance_step $clock_balance_buffer 8
   lead_macro_clocks ss $clock_memory_lead 4
-  pad_clock_root $clock_latency_target $clock_latency_tolerance ss $clock_root_buffer
+  pad_clock_root $clock_latency_target $clock_latency_tolerance ss $clock_pad_buffer
   repair_clock_nets
   detailed_placement
 
