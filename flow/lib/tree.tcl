@@ -344,7 +344,9 @@ proc balance_through_gates {corner target_ps step_ps buffer passes {gate_group 4
 # ROOT DELAY
 # Both partitions carry one latency target, so the faster tree gets buffers
 # between its clock port and its root until its mean register arrival at the
-# slow corner reaches the target.
+# slow corner reaches the target. Each stands beside the buffer that it
+# drives, so that the port's wire reaches the first of them and no small
+# delay buffer drives a long wire, which the repeaters would then mend.
 proc clock_mean_ps {corner} {
   lassign [::clock_arrival::measure clk] clock pins means
   return [expr {[dict get $means $corner] * 1e12}]
@@ -358,11 +360,15 @@ proc median_arrival_ps {corner} {
 
 proc pad_clock_root {target_ps tolerance_ps corner buffer} {
   set port [[ord::get_db_block] findBTerm clk]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
   set mean [clock_mean_ps $corner]
   set added 0
   while {$target_ps - $mean > $tolerance_ps} {
-    insert_delay_buffer [$port getNet] $buffer clock_root_delay_$added [$pin_box xMin] [$pin_box yMin]
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+    }
+    insert_delay_buffer [$port getNet] $buffer clock_root_delay_$added $x $y
     incr added
     set mean [clock_mean_ps $corner]
   }
