@@ -310,13 +310,22 @@ proc scan_tail {block name} {
   error "scan output $name has no port buffer"
 }
 
+# Candidates are kept by name. A handle's text is the object's address, so
+# handles sorted as text gave another removal order each run, and the hold
+# buffers added after took the freed ids in another order. A buffer removed
+# late in a pass can still be named for the next pass, where its name finds
+# nothing.
 proc remove_dead_buffers {candidates} {
+  set block [ord::get_db_block]
+  set names [lmap inst $candidates {$inst getName}]
   set removed 0
   set again 1
   while {$again} {
     set again 0
     set kept {}
-    foreach inst [lsort -unique $candidates] {
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
       set out [[$inst findITerm Y] getNet]
       set loads 0
       if {$out ne "NULL"} {
@@ -326,13 +335,13 @@ proc remove_dead_buffers {candidates} {
         incr loads [llength [$out getBTerms]]
       }
       if {$loads} {
-        lappend kept $inst
+        lappend kept $name
         continue
       }
       set in [[$inst findITerm A] getNet]
       foreach other [$in getITerms] {
         if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
-          lappend kept [$other getInst]
+          lappend kept [[$other getInst] getName]
         }
       }
       odb::dbInst_destroy $inst
@@ -340,7 +349,7 @@ proc remove_dead_buffers {candidates} {
       incr removed
       set again 1
     }
-    set candidates $kept
+    set names $kept
   }
   puts "scan: $removed buffers of the old order removed"
 }
