@@ -19,8 +19,8 @@ instances in id order (id, name, master, location, orientation, status),
 and the nets in id order with their pins' ids and names.
 
 Two runs of the current scripts gave different databases. Their DEF files,
-logs and reports were identical, and so was route-10's own clock database,
-which differs from both. The connectivity was equal too, once the nets were
+logs and reports were identical. Route-10's own clock database differs from
+both and writes the same DEF. The connectivity was equal too, once the nets were
 compared by name and with pin ids dropped. What differed was the ids:
 
 - 35 instance ids held other instances, all of them hold buffers from the
@@ -44,8 +44,10 @@ buffers that the repair adds next took the 39 ids in another order. Names and
 places stay the same, so the DEF cannot show it. The partitions remove no
 buffer at that step, and so repeat.
 
-Later stages walk instances and nets in id order, which is how the detailed
-route and route_fix came to differ.
+The route stage's tools walk instances and nets in id order, so a clock
+database with the same netlist under other ids is a likely reason why the
+detailed route and route_fix came to differ. In the check below, the route
+stage repeated once the ids did.
 
 The same procedure kept the upstream driver of each deleted buffer as a
 handle for its next pass. If that driver was itself deleted later in the
@@ -70,19 +72,33 @@ that they were filled.
 Evidence
 --------
 
-=====================  ==============================  ==================================  ========
-run                    scripts                         clock.odb md5                       time (s)
-=====================  ==============================  ==================================  ========
-route-10 build         main                            ``71a5b4ed314c024840ac91a2ebfd0d63``  \-
-first                  main                            ``c5d70459c46278d8cb2598301fbb1863``  151
-second                 main                            ``00805610e4e55f111b7c9c293a3c1a85``  153
-third                  fixed, with a trace line        ``4b61308cc7c02ae5ab196e5768050de8``  136
-fourth                 fixed                           ``4b61308cc7c02ae5ab196e5768050de8``  139
-fifth                  fixed                           ``4b61308cc7c02ae5ab196e5768050de8``  138
-=====================  ==============================  ==================================  ========
+========================  ========================  ====================================  ========
+clock run                 scripts                   clock.odb md5                         time (s)
+========================  ========================  ====================================  ========
+route-10 build            main                      ``71a5b4ed314c024840ac91a2ebfd0d63``  \-
+first                     main                      ``c5d70459c46278d8cb2598301fbb1863``  151
+second                    main                      ``00805610e4e55f111b7c9c293a3c1a85``  153
+third                     fixed, with a trace line  ``4b61308cc7c02ae5ab196e5768050de8``  136
+fourth                    fixed                     ``4b61308cc7c02ae5ab196e5768050de8``  139
+fifth                     fixed                     ``4b61308cc7c02ae5ab196e5768050de8``  138
+sixth                     fixed, as committed       ``4b61308cc7c02ae5ab196e5768050de8``  140
+========================  ========================  ====================================  ========
 
-All six databases write the same DEF (md5
-``49c90905a6d431025646bc832b95fe71``). All five runs' logs and reports are
-identical, and the fixed runs' instance and net dumps are identical to one
-another. The trace line in the third run printed each name
-that no longer found an instance, and it printed none.
+All seven databases write the same DEF (md5
+``49c90905a6d431025646bc832b95fe71``), and the six runs here wrote the same
+log and reports. The fixed runs' instance and net dumps are identical to one
+another. The trace line in the third run printed each name that no longer
+found an instance, and it printed none.
+
+The route stage then ran twice from the fixed clock database at four
+threads (``flow/pfu_top/route.tcl``). Both runs wrote the same global-route
+and routed databases, the same reports, and the same log apart from run
+times and memory. Each route ended with no router marker, 149,682 um of
+wire and 107,290 vias. route_fix and the later stages were not run again.
+
+==========  ====================================  ====================================  ========
+route run   grt.odb md5                           route.odb md5                         time (s)
+==========  ====================================  ====================================  ========
+first       ``5bd036b3c51e9411d82ba4780f16118e``  ``07951bd02c7144e9b61ad84e64a6f268``  2,645
+second      ``5bd036b3c51e9411d82ba4780f16118e``  ``07951bd02c7144e9b61ad84e64a6f268``  2,460
+==========  ====================================  ====================================  ========
