@@ -6,6 +6,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_min_sinks 16               ;# smaller gated nets get no tree
 set clock_hold_margin 15                  ;# ps, at both corners
+set scan_hold_margin 12                   ;# ps, scan inputs only
 
 open_level_stage place {ss ff}
 read_constraints func
@@ -340,59 +341,57 @@ set arrivals [partition_pin_arrivals ss]
 puts [format "clock: partition branch with %d delay buffers, pins from %.1f to %.1f ps at ss" $padded \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
-# UNGATED AGAINST GATED
-# The partitions delay their ungated tree to the gated registers' mean. Here
-# the ungated registers came 24.4 ps after the two-level gated ones routed
-# (route-8), so delay buffers go ahead of whichever tree's root is early.
-# The tree builder's own delay buffers can stand ahead of either root, so
-# the split is found by going up from the ungated tree's root.
-proc tree_split {inst} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    set others {}
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {![$iterm isInputSignal] || $load eq $inst || ![string match BUF* [[$load getMaster] getName]]} continue
-      if {[string match clock_p* [$load getName]]} continue
-      lappend others $load
+# BALANCE THROUGH THE GATES
+# The top's registers spread from 344 to 476 ps at ss before the repair of
+# route-10's clock stage. The skid gates of stations 0 and 3 and the bus
+# gate of command station 3 stood behind leaf repeaters, and their 257
+# registers came at 422 to 476 ps against 379 ps on average for the other
+# two-level gated ones. Each leaf repeater first moves up the tree a level
+# at a time while its registers arrive a step after the median, so that it
+# stands beside the leaf buffer that fed it, not behind it. As in the
+# partitions, the early drivers are then delayed to the median and late
+# gates move up.
+proc repeater_arrival_ps {repeater corner} {
+  lassign [::clock_arrival::measure clk] clock pins means
+  set values {}
+  dict for {pin corners} $pins {
+    if {$repeater in [clock_chain [sta::sta_to_db_pin $pin]]} {
+      lappend values [expr {1e12 * [dict get $corners $corner]}]
     }
-    if {[llength $others]} {
-      return [list $inst $others]
-    }
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return [list $inst {}]
-    }
-    set inst [$driver getInst]
   }
-  return [list $inst {}]
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set ungated_net [$block findNet clk_regs]
-lassign [tree_split [[net_driver $ungated_net] getInst]] ungated_root gated_roots
-if {[llength $gated_roots] == 0} {
-  error "clock: no gated tree root beside [$ungated_root getName]"
-}
-set ::ungated_nets [lmap net [tree_nets $ungated_net] {$net getName}]
-set ungated_test {apply {{name} {expr {$name in $::ungated_nets}}}}
-lassign [split_means ss $ungated_test] ungated gated count
-set early [expr {$ungated < $gated ? [list $ungated_root] : $gated_roots}]
-set ungated_added 0
-while {abs($gated - $ungated) > $clock_latency_tolerance} {
-  if {$ungated_added >= 8} {
-    error [format "clock: ungated registers still at %.1f ps against %.1f ps gated" $ungated $gated]
+proc raise_leaf_repeaters {corner step_ps levels} {
+  foreach repeater [[ord::get_db_block] getInsts] {
+    if {![string match clock_leaf_repeater_* [$repeater getName]]} continue
+    set target [median_arrival_ps $corner]
+    set moves 0
+    while {$moves < $levels} {
+      set arrival [repeater_arrival_ps $repeater $corner]
+      if {$arrival eq "" || $arrival - $target < 0.6 * $step_ps} break
+      set input [$repeater findITerm A]
+      set driver [net_driver [$input getNet]]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      $input disconnect
+      $input connect [[[$driver getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      incr moves
+    }
+    set arrival [repeater_arrival_ps $repeater $corner]
+    if {$arrival ne ""} {
+      puts [format "clock: %s up %d levels, its registers %.1f ps against the median %.1f ps at %s" \
+        [$repeater getName] $moves $arrival [median_arrival_ps $corner] $corner]
+    }
   }
-  foreach inst $early {
-    set input [$inst findITerm A]
-    insert_delay_buffer [$input getNet] $clock_root_buffer [$inst getName]_delay_$ungated_added \
-      {*}[$inst getLocation] [list $input]
-  }
-  incr ungated_added
-  set ::ungated_nets [lmap net [tree_nets $ungated_net] {$net getName}]
-  lassign [split_means ss $ungated_test] ungated gated count
 }
-puts [format "clock: %d delay buffers ahead of %s, %d ungated registers %.1f ps against %.1f ps gated at ss" \
-  $ungated_added [join [lmap inst $early {$inst getName}] ", "] $count $ungated $gated]
+
+raise_leaf_repeaters ss $clock_balance_step 2
+balance_through_gates ss [median_arrival_ps ss] $clock_balance_step $clock_balance_buffer 8
+report_register_spread balance
 
 # BALANCE TO THE PARTITIONS
 # Each partition's routed tree, as its final report gives it at the slow
@@ -584,8 +583,84 @@ detailed_placement
 # The chains were stitched by location at placement, so hops crossed from
 # one leaf of the tree to another. The clock stage of this build then found
 # 1,192 endpoints under its hold margin and put in 2,239 hold buffers, and
-# 1,029 of them drove a scan input directly. Each chain is stitched again in
-# the partitions' leaf order, with chain 10's falling-edge flops inside it.
+# 1,029 of them drove a scan input directly. Each chain is stitched again
+# leaf by leaf, with chain 10's falling-edge flops inside it. The leaves go
+# in clock tree order: those of one driver stay together and siblings come
+# latest first at ff, so that a hop between leaves shares most of its clock
+# path and runs from a later arrival to an earlier one. In the partitions'
+# snake over leaf centres, 94 of the 444 scan hops under the hold margin
+# crossed between leaves (route-10's clock stage).
+set scan_order_step 2.0                   ;# ps at ff
+proc tree_order {insts corner} {
+  set chains [dict create]
+  set own [dict create]
+  set sums [dict create]
+  set counts [dict create]
+  set first [dict create]
+  set index 0
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    set arrival [pin_arrival_ps $iterm $corner]
+    set prefix ""
+    set keys {}
+    foreach cell [lreverse [clock_chain $iterm]] {
+      append prefix /[$cell getName]
+      lappend keys $prefix
+      if {![dict exists $sums $prefix]} {
+        dict set sums $prefix 0.0
+        dict set first $prefix $index
+      }
+      dict set sums $prefix [expr {[dict get $sums $prefix] + $arrival}]
+      dict incr counts $prefix
+    }
+    dict set chains $inst $keys
+    dict set own $inst [list $arrival $index]
+    incr index
+  }
+  # Siblings within one step of arrival keep their snake order.
+  set ::tree_order_means [dict map {key sum} $sums {
+    expr {int(floor($sum / [dict get $counts $key] / $::scan_order_step))}
+  }]
+  set ::tree_order_first $first
+  set ::tree_order_chains $chains
+  set ::tree_order_own $own
+  return [lsort -command compare_tree_order $insts]
+}
+
+proc compare_tree_order {first second} {
+  set a [dict get $::tree_order_chains $first]
+  set b [dict get $::tree_order_chains $second]
+  set depth [expr {min([llength $a], [llength $b])}]
+  for {set level 0} {$level < $depth} {incr level} {
+    set key_a [lindex $a $level]
+    set key_b [lindex $b $level]
+    if {$key_a eq $key_b} continue
+    set mean_a [dict get $::tree_order_means $key_a]
+    set mean_b [dict get $::tree_order_means $key_b]
+    if {$mean_a != $mean_b} {
+      return [expr {$mean_a > $mean_b ? -1 : 1}]
+    }
+    return [expr {[dict get $::tree_order_first $key_a] - [dict get $::tree_order_first $key_b]}]
+  }
+  lassign [dict get $::tree_order_own $first] arrival_a index_a
+  lassign [dict get $::tree_order_own $second] arrival_b index_b
+  set arrival_a [expr {int(floor($arrival_a / $::scan_order_step))}]
+  set arrival_b [expr {int(floor($arrival_b / $::scan_order_step))}]
+  if {[llength $a] > $depth} {
+    set arrival_a [dict get $::tree_order_means [lindex $a $depth]]
+    set index_a [dict get $::tree_order_first [lindex $a $depth]]
+  } elseif {[llength $b] > $depth} {
+    set arrival_b [dict get $::tree_order_means [lindex $b $depth]]
+    set index_b [dict get $::tree_order_first [lindex $b $depth]]
+  } else {
+    return [expr {$index_a - $index_b}]
+  }
+  if {$arrival_a != $arrival_b} {
+    return [expr {$arrival_a > $arrival_b ? -1 : 1}]
+  }
+  return [expr {$index_a - $index_b}]
+}
+
 # The flop whose scan input a net reaches, directly or through buffers.
 proc scan_load {net depth} {
   foreach iterm [$net getITerms] {
@@ -652,6 +727,7 @@ proc restitch_chain {scan_in scan_out} {
       lappend rising $inst
     }
   }
+  set rising [tree_order $rising ff]
   # Falling-edge flops go inside the chain, between the two neighbouring
   # rising ones where they add the least wire. At the chain's head the first
   # of them was the port register of scan_in, and its falling edge came
@@ -725,9 +801,22 @@ foreach line $port_balance {
 }
 puts $handle [format "partition pins mean %.1f ps at ss, %.1f ps at ff" [partition_pin_mean ss] [partition_pin_mean ff]]
 close $handle
+report_register_spread clock
 report_hold_causes clock
 repair_timing -setup -repair_tns 100
+
+# Scan inputs are repaired to a margin of their own, so the functional
+# endpoints go first with the scan inputs' hold checks set aside. Most
+# hops from QN to the next SI in one leaf keep 14 to 18 ps of hold at ff,
+# and the common margin of 15 ps took many for a miss: 444 scan inputs fell
+# under it against 49 under 12 ps. Routed and extracted, the route-10 hops
+# that had no hold buffer and less than 30 ps came within 7.4 ps of their
+# placement estimate, since hops within one leaf share their clock path.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent 50
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 50
 
 # RESET REMOVAL IN SHIFT
 # In shift mode hresetn is a clocked input, and its removal at the hclk

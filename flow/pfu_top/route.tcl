@@ -9,8 +9,15 @@ source flow/pfu_top/setup.tcl
 # overflow, setup -39.1 ps and hold -31.8 ps before repair (route-7 trial).
 set routing_adjustment 0.10
 # The routed top missed hold by 10.5 ps at FF on scan hops that the global
-# route's repair had passed at a 5 ps margin (route-5).
+# route's repair had passed at a 5 ps margin (route-5), when the chains
+# still changed leaf every few flops. Stitched leaf by leaf, a hop shares
+# its clock path: route-10's hops under 30 ps that had no hold buffer came
+# within 7.4 ps of their placement estimate once extracted (median +0.5
+# ps). Most hops keep 14 to 18 ps of hold from QN to SI at ff, under the
+# 20 ps margin, and 1,349 of the 1,932 ended with a hold buffer. Scan inputs
+# get a margin of their own.
 set route_hold_margin 20                  ;# ps, at both corners
+set route_scan_hold_margin 12             ;# ps, scan inputs only
 set route_iterations 64
 set route_threads 4
 
@@ -36,11 +43,24 @@ proc repair_design {args} {
 # stopped at that limit (RSZ-0060); with 30% it put in 1,627 and the global
 # route ended without overflow (route-7 trial). The partitions keep 10%.
 set route_hold_buffer_percent 30
+# The functional endpoints are repaired first with the scan inputs' hold
+# checks set aside, then the scan inputs at their own margin.
 rename repair_timing repair_timing_shared
 proc repair_timing {args} {
+  if {[lsearch -exact $args -hold] < 0} {
+    return [repair_timing_shared {*}$args]
+  }
   set at [lsearch -exact $args -max_buffer_percent]
-  if {[lsearch -exact $args -hold] >= 0 && $at >= 0} {
+  if {$at >= 0} {
     lset args [expr {$at + 1}] $::route_hold_buffer_percent
+  }
+  set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+  set_false_path -hold -to $scan_inputs
+  repair_timing_shared {*}$args
+  unset_path_exceptions -hold -to $scan_inputs
+  set at [lsearch -exact $args -hold_margin]
+  if {$at >= 0} {
+    lset args [expr {$at + 1}] $::route_scan_hold_margin
   }
   repair_timing_shared {*}$args
 }
