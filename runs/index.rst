@@ -308,3 +308,33 @@ tree, no routing).
      - 0
      - 1,406
      - route_10.rst
+   * - tree-1
+     - pfu_log
+     - clock stage balanced through the gates, memories 60 ps ahead, to GDS; the routing ECO stopped on DRT-1231 and, once it ripped up that net too, ended with 55 router markers; 880 hold buffers
+     - +16.3
+     - 0
+     - +7.2
+     - 0
+     - 55
+     - 3,704
+     - route_11.rst
+   * - tree-2
+     - pfu_log
+     - tree-1 with 10 ps minimum delay on the inputs that the top's flops launch and scan leaves in tree order, to GDS; 595 hold buffers; whole run FAIL on ``sdc`` (the configuration still declared no minimum delay), ``rebuilt`` and ``record``
+     - +22.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,704
+     - route_11.rst
+   * - route-11
+     - pfu_log
+     - tree-2 with a second balance on the placed tree and BUFx4 root delays beside the root, to GDS; 576 hold buffers, register skew 12.7 ps at SS; whole sign-off PASS, recorded
+     - +41.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,704
+     - route_11.rst

@@ -15,14 +15,24 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 
 ![Routed top level (run route-10): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
 
-**Route 10.** Every level gives SIGNOFF PASS in a whole `signoff run` of
+**Route 11 (work towards release 1.1, not released).** The partitions' clock
+trees are now balanced through the clock gates, their memories lead the
+registers by about 70 ps, their scan chains follow the clock tree, and the
+inputs that the top's flops launch count 10 ps of minimum delay
+(`runs/route_11.rst`). `pfu_log` and `pfu_slice` were rebuilt on these
+scripts and each gives SIGNOFF PASS in a whole `signoff run --record`. The
+top's clock stage was reworked as well (`runs/top_clock_attempt.rst`), but
+the top has not yet been rebuilt to GDS and signed off on the route-11
+partitions: every `pfu_top` figure below, and the own checks that read the
+whole unit, still come from route-10's incremental build on the route-7
+partitions and route-10's scripts. The release run has not been made on the
+committed scripts.
+
+**Route 10.** Every level gave SIGNOFF PASS in a whole `signoff run` of
 both modes with an empty pending list: `pfu_slice` and `pfu_log` on their
 route-7 layouts, and `pfu_top` on its route-10 layout with the two partitions
-as their views (`runs/route_10.rst`, recorded in `runs/signoff.csv`). The
-project's own checks all pass, flat timing across both levels included
-(`make own-checks`, `runs/own_checks.txt`). Route-10 changed the top's
-routed-database repair stage and its stream, so the release run of release 1.0
-(`runs/release_1_0.rst`, on the route-9 top) has not been repeated on it.
+as their views (`runs/route_10.rst`). The project's own checks all passed
+on that build, flat timing across both levels included (`runs/own_checks.txt`).
 The RTL is frozen (see *RTL freeze* below). Each figure names the run that
 gave it; the runs are listed in `runs/index.rst`.
 
