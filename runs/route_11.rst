@@ -162,9 +162,49 @@ clock network power            0.76 mW      0.780 mW    0.745 mW
 latency behind the clock pin   180.5 ps     \-          201.9 ps
 =============================  ===========  ==========  ==========
 
+Hold buffers by cause (``make hold-power``, route-10 against route-11):
+scan stitches 43 to 7, functional data 698 to 499, memory inputs 120 to 56,
+resets 3 and 3, others 41 to 11. Their area fell from 66.0 to 42.0 um2 and
+their leakage from 1.04 to 0.65 uW.
+
 The register skew meets the 40 ps limit at every corner (18.2 ps at FF),
 and power is under route-10's. The hold buffers are 124 over half of
-route-10's. What is left lies on the input ports: before the repair the
-log's channel and register inputs still lack 5,547 ps over 264 bits, which
-is the uncertainty, the repair's margin and the capture clock's derate less
-the 10 ps of budget.
+route-10's. What is left lies on the input ports: on route-10's placement with
+tree-2's clock stage, the log's channel and register inputs still lacked
+5,547 ps over 264 bits before the repair, which is the uncertainty, the
+repair's margin and the capture clock's derate less the 10 ps of budget.
+
+The slice
+---------
+
+Route-11's slice has no finished layout yet. Its first build on route-11's
+trees, with the route stage's hold margin at 5 ps as before, routed with no
+marker, but:
+
+=============================  ===========  ======================
+figure                         route-10     route-11, first build
+=============================  ===========  ======================
+register arrival at SS         146.0-246.3  205.0-249.8
+register skew at SS            100.3 ps     44.8 ps
+register skew at FF            69.1 ps      43.3 ps
+placed skew at SS (clock)      \-           34.4 ps
+hold buffers                   1,321        695
+hold at FF (own)               +2.7 ps      -0.6 ps
+setup at SS                    +28.0 ps     +15.1 ps
+mean latency at SS, FF         195.1, 124.2 226.6, 143.2
+=============================  ===========  ======================
+
+The hold miss is ``scan_in[0]`` into ``u_ingress.ingress_valid_reg/SI``. The
+tree walk made that flop the chain's first, and it arrives 10 ps after the
+registers' mean at FF, so the port's path (no minimum delay, a port buffer
+and 16 ps of wire) ends 0.6 ps short. The route stage had found no hold
+endpoint under its 5 ps margin on global-route parasitics, and the detailed
+route took the rest. The route stage now repairs to 10 ps. In the second
+build it put in 38 hold buffers (733 in all) and the route ended with 6
+markers, but the routing ECO stopped on DRT-1231, ripped up that net as well
+and was at 332 markers after two more passes when it was stopped. That build
+has no result.
+
+The routed skew grew from 34.4 ps placed to 44.8 ps: the earliest
+registers came 16 ps earlier once routed, while the latest moved 6 ps. The
+second balance judges placement parasitics only.

@@ -60,7 +60,7 @@ failing test. The planned starting utilizations give these outlines
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
-| main clock, log | 1.0 GHz at SS | setup +7.8 ps, hold +7.0 ps (FF), routed and extracted, both modes | route-7 sign-off |
+| main clock, log | 1.0 GHz at SS | setup +41.6 ps, hold +8.6 ps (FF), routed and extracted, both modes | route-11 sign-off |
 | main clock, slice | 1.0 GHz at SS | setup +28.0 ps, hold +2.7 ps (FF), routed and extracted, both modes | route-7 sign-off (route-5's layout rebuilt) |
 | main clock, top | 1.0 GHz at SS | setup +43.1 ps (SS), hold +5.7 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 25.4 ps at SS against 50 ps | route-10 sign-off |
 | partition clock latency | one target for all partitions | log 185.3 ps, slice 195.1 ps, at SS routed (180.5 ps and 173.3 ps behind the clock pin, without the port driver); port skew log 24.2 ps, slice 39.9 ps against 50 ps; at the top each partition's registers within 17 ps after the top's | route-7 sign-off and views; route-10 |
@@ -75,6 +75,28 @@ failing test. The planned starting utilizations give these outlines
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
 | DRC and LVS | clean | slice and log clean (route-7 whole runs; DRC on 82 of 110 and 80 of 81 windows over all draws); top LVS clean on route-10's stream, top DRC clean in five draws of 212 windows (506 of its 1,058 windows drawn, 198 of the rest wholly in the notch; `runs/drc_windows.txt`), with 166,988 to 184,146 markers a draw of rules that stock blocks break too | route-7 sign-off; route-10 sign-off and `--seed` 1 to 4 |
 | flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes (chain 10 shifts 1,847 flops in 1,846 cycles); clock reports pass (top clk skew 144.6 ps, slice 100.3 ps, log 74.1 ps at SS; clock pins held to 60 ps at TT); flat timing passes in all four sessions, setup +1.7 ps at SS, hold +2.7 ps at FF (worst boundary hold +4.4 ps) | `make own-checks`, route-10 |
+
+### Clock trees and hold buffers (release 1.1 targets)
+
+The targets hold each level's register skew at SS to 40 ps (70 ps flat over
+the unit), halve route-10's hold buffers, keep each level's power at or
+under route-10's, and ask for flat setup of +10 ps at SS and hold of +5 ps at
+FF, and +5 ps of own hold at FF in each partition. Route-10's figures are
+from `runs/clock_skew_route10.txt` and `runs/hold_power_route10.txt`.
+
+| target | route-10 | route-11 | run |
+|---|---|---|---|
+| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps | `make timing-clock`, route-11 log |
+| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 44.8 ps (34.4 ps placed), not met | final report, route-11 slice's first build |
+| register skew at SS, flat, 70 ps | 144.6 ps | not measured: the top is not rebuilt | |
+| hold buffers, `pfu_log`, at most 452 | 905 | 576, not met | final report and `make hold-power`, route-11 |
+| hold buffers, `pfu_slice`, at most 660 | 1,321 | 695 in the first build, not met; 733 after the route stage of the second, which did not finish | final report, route-11 |
+| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 766 on route-10's partition views (`runs/top_clock_attempt.rst`); not rebuilt on route-11's | |
+| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.849 mW (0.745 mW) | whole sign-off run, route-11 |
+| power, `pfu_slice` and `pfu_top` | 49.90 mW, 235.47 mW | not measured | |
+| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice -0.6 ps (first build), log +8.6 ps | final reports, route-11 |
+| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | not measured | |
+| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps; slice 226.6 ps mean latency in the first build | views, route-11 |
 
 Figures that rest on abstract SRAM models, and so are estimates:
 
@@ -99,8 +121,9 @@ from its LEF, and its current from the specification's 2.1 mW (3 mA);
 
 ## Layout pictures
 
-All from run route-10's top and the route-7 partitions, made by
-`make picture-pfu_top`, `make picture-pfu_slice` and `make picture-pfu_log`.
+The top from run route-10, the slice from route-7 and the log from route-11,
+made by `make picture-pfu_top`, `make picture-pfu_slice` and
+`make picture-pfu_log`.
 
 ![pfu_slice: the four register files on the left and right edges, the tracker's memory at the bottom](runs/pfu_slice_layout.png)
 
@@ -121,10 +144,34 @@ All from run route-10's top and the route-7 partitions, made by
   setup -3.1 ps (TNS -13.3 ps) at SS in func, from `replay1_ready` into
   `u_slice1/u_tracker.out_record[*]`, where route-10's incremental build
   reads +1.7 ps. That top's `route_fix` ended after round 3 where route-10's
-  ended after round 4, so the top's build does not repeat exactly. Release
-  1.0's run had failed flat hold. Every route-10 figure in this README comes
+  ended after round 4. The cause of the difference was found since: the
+  clock stage removed the old scan order's dead buffers in the order of their
+  handles' memory addresses, so the hold buffers that followed took other
+  database ids in each run. They are now removed in name order, and three
+  clock-stage runs and two route-stage runs from one placed top gave
+  byte-identical databases (`runs/top_repeat.rst`); `route_fix` and the later
+  stages were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
   from the incremental build, and the row `timing-flat` in `signoff/pending`
   holds the clean checkout's figure.
+- **Route 11 is not finished.** The slice's second build on the committed
+  scripts (route stage repairing hold to 10 ps) was stopped in its routing
+  ECO, which had met DRT-1231 and stood at 332 markers; its first build
+  missed its own hold by 0.6 ps at FF (`runs/route_11.rst`). The top has
+  not been rebuilt on route-11's partitions and scripts, so neither the top's
+  sign-off, the flat checks nor the release run exist for them. A top built
+  to its clock and route stages on the log's and the slice's first route-11
+  views inserted 803 hold buffers at the clock stage and 602 at the route
+  stage, against 332 and 432 on route-10's views: the 10 ps input budget of
+  the partitions moves part of their hold repair to the top, and the top's
+  functional endpoints are still repaired to 15 and 20 ps.
+- **Hold buffers.** Three attempts (tree-1, tree-2 and route-11, in
+  `runs/route_11.rst`) brought the log from 905 to 576 hold buffers and the
+  slice from 1,321 to 695, short of half. What remains is mostly on the
+  partitions' input ports, where the hold uncertainty, the repair's margin
+  and 5% of the capture clock's latency as derate meet a budget of 10 ps.
+  The partitions' scan stitching (``flow/lib/tree.tcl``, a walk down the
+  tree) and the top's (``tree_order`` in ``flow/pfu_top/clock.tcl``, leaves
+  latest first) are separate procedures.
 - **Release run.** Route-10 changed the top's `route_fix` stage, its stream
   and the partitions' views script, so the release run of release 1.0
   (`runs/release_1_0.rst`) stands for route-9's top, not route-10's. It has
@@ -135,12 +182,13 @@ All from run route-10's top and the route-7 partitions, made by
   for those inputs leaves them 370 ps inside, and slices 0 and 2 stand 15 to
   17 ps after the top's registers, since a BUFx2 beside a pin, the
   smallest step of the balance, adds 18 to 37 ps (`runs/route_10.rst`).
-- **Clock spread.** The slice's clk reaches its sinks from 146 to 246 ps at
-  SS, the log's from 128 to 203 ps, the top's from 319.4 to 464.0 ps
-  (route-10). In the partitions the spread comes from the depth of the gated
-  trees and only the memories' lead is needed; the trees were not rebuilt
-  tighter. For the top, `runs/clock_spread.rst` traces route-8's spread; it
-  was not traced again on route-9 or route-10.
+- **Clock spread.** On route-10 the slice's registers arrived from 146 to
+  246 ps at SS, the log's from 128 to 203 ps and the unit's from 319.4 to
+  464.0 ps (`runs/clock_spread.rst`). Route-11's log meets the 40 ps limit
+  (12.7 ps); the slice's first build reads 44.8 ps routed; the top's
+  reworked clock stage brought its rising-edge registers within 39.9 ps on
+  route-10's views (`runs/top_clock_attempt.rst`), and its nine falling-edge
+  sensor flops stand 31 to 37 ps later.
 - **DRC windows.** The sign-off deck checks 36 windows of 10 um per run, a
   draw that `--seed` changes. On the route-7 partitions, 25 draws of the log
   covered 80 of its 81 windows and 12 draws of the slice 82 of its 110, with
