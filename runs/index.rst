@@ -338,3 +338,23 @@ tree, no routing).
      - 0
      - 3,704
      - route_11.rst
+   * - route-11
+     - pfu_slice
+     - route-11's trees (first build, route stage repairing hold to 5 ps) to GDS, 0 router markers; own hold -0.6 ps at FF from ``scan_in[0]``; 695 hold buffers, register skew 44.8 ps at SS
+     - +15.1
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 7,347
+     - route_11.rst
+   * - route-11
+     - pfu_slice
+     - second build, route stage repairing hold to 10 ps, routing ECO through DRT-1231 to 0 markers; own hold -1.2 ps at SS and -0.7 ps at FF on the same path; 733 hold buffers, register skew 42.2 ps at SS; not signed off
+     - +5.8
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 7,347
+     - route_11.rst

@@ -177,7 +177,7 @@ repair's margin and the capture clock's derate less the 10 ps of budget.
 The slice
 ---------
 
-Route-11's slice has no finished layout yet. Its first build on route-11's
+Route-11's slice has no signed-off layout. Its first build on route-11's
 trees, with the route stage's hold margin at 5 ps as before, routed with no
 marker, but:
 
@@ -199,11 +199,26 @@ tree walk made that flop the chain's first, and it arrives 10 ps after the
 registers' mean at FF, so the port's path (no minimum delay, a port buffer
 and 16 ps of wire) ends 0.6 ps short. The route stage had found no hold
 endpoint under its 5 ps margin on global-route parasitics, and the detailed
-route took the rest. The route stage now repairs to 10 ps. In the second
-build it put in 38 hold buffers (733 in all) and the route ended with 6
-markers, but the routing ECO stopped on DRT-1231, ripped up that net as well
-and was at 332 markers after two more passes when it was stopped. That build
-has no result.
+route took the rest. The route stage now repairs to 10 ps. The second
+build put in 38 hold buffers there (733 in all); its routing ECO met DRT-1231, ripped up that
+net too and ended with no marker. It misses in the same place:
+
+=============================  ======================  =======================
+figure                         route-11, first build   route-11, second build
+=============================  ======================  =======================
+register arrival at SS         205.0-249.8             205.9-248.1
+register skew at SS, FF        44.8 ps, 43.3 ps        42.2 ps, 40.3 ps
+hold buffers                   695                     733
+hold at SS, FF (own)           -0.5 ps, -0.6 ps        -1.2 ps, -0.7 ps
+setup at SS                    +15.1 ps                +5.8 ps
+router markers                 0                       0
+=============================  ======================  =======================
+
+``u_ingress.ingress_valid_reg`` is the slice's latest register, 40 ps after
+the mean at SS once routed, and the repair at global route did not reach
+its scan input, which the port drives through its port buffer alone. Neither
+build is a signed-off layout, and the slice's whole sign-off was not run on
+either.
 
 The routed skew grew from 34.4 ps placed to 44.8 ps: the earliest
 registers came 16 ps earlier once routed, while the latest moved 6 ps. The

@@ -20,7 +20,8 @@ trees are now balanced through the clock gates, their memories lead the
 registers by about 70 ps, their scan chains follow the clock tree, and the
 inputs that the top's flops launch count 10 ps of minimum delay
 (`runs/route_11.rst`). `pfu_log` and `pfu_slice` were rebuilt on these
-scripts and each gives SIGNOFF PASS in a whole `signoff run --record`. The
+scripts. The log gives SIGNOFF PASS in a whole `signoff run --record`; the
+slice misses its own hold by 1.2 ps and was not signed off. The
 top's clock stage was reworked as well (`runs/top_clock_attempt.rst`), but
 the top has not yet been rebuilt to GDS and signed off on the route-11
 partitions: every `pfu_top` figure below, and the own checks that read the
@@ -87,16 +88,16 @@ from `runs/clock_skew_route10.txt` and `runs/hold_power_route10.txt`.
 | target | route-10 | route-11 | run |
 |---|---|---|---|
 | register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps | `make timing-clock`, route-11 log |
-| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 44.8 ps (34.4 ps placed), not met | final report, route-11 slice's first build |
+| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 42.2 ps (34.4 ps placed), not met | final report, route-11 slice's second build |
 | register skew at SS, flat, 70 ps | 144.6 ps | not measured: the top is not rebuilt | |
 | hold buffers, `pfu_log`, at most 452 | 905 | 576, not met | final report and `make hold-power`, route-11 |
-| hold buffers, `pfu_slice`, at most 660 | 1,321 | 695 in the first build, not met; 733 after the route stage of the second, which did not finish | final report, route-11 |
+| hold buffers, `pfu_slice`, at most 660 | 1,321 | 733 (695 in the first build), not met | final report, route-11 |
 | hold buffers, `pfu_top`, at most 1,055 | 2,110 | 766 on route-10's partition views (`runs/top_clock_attempt.rst`); not rebuilt on route-11's | |
 | power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.849 mW (0.745 mW) | whole sign-off run, route-11 |
 | power, `pfu_slice` and `pfu_top` | 49.90 mW, 235.47 mW | not measured | |
-| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice -0.6 ps (first build), log +8.6 ps | final reports, route-11 |
+| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice -0.7 ps (-1.2 ps at SS), log +8.6 ps | final reports, route-11 |
 | flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | not measured | |
-| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps; slice 226.6 ps mean latency in the first build | views, route-11 |
+| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps; slice 226.3 ps mean register latency | views and final report, route-11 |
 
 Figures that rest on abstract SRAM models, and so are estimates:
 
@@ -153,10 +154,10 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   stages were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
   from the incremental build, and the row `timing-flat` in `signoff/pending`
   holds the clean checkout's figure.
-- **Route 11 is not finished.** The slice's second build on the committed
-  scripts (route stage repairing hold to 10 ps) was stopped in its routing
-  ECO, which had met DRT-1231 and stood at 332 markers; its first build
-  missed its own hold by 0.6 ps at FF (`runs/route_11.rst`). The top has
+- **Route 11 is not finished.** The slice's build on the committed scripts
+  routes with no marker but misses its own hold by 1.2 ps at SS and 0.7 ps
+  at FF, from `scan_in[0]` into its latest register, the chain's first
+  (`runs/route_11.rst`), so it has no whole sign-off run. The top has
   not been rebuilt on route-11's partitions and scripts, so neither the top's
   sign-off, the flat checks nor the release run exist for them. A top built
   to its clock and route stages on the log's and the slice's first route-11
@@ -185,7 +186,7 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
 - **Clock spread.** On route-10 the slice's registers arrived from 146 to
   246 ps at SS, the log's from 128 to 203 ps and the unit's from 319.4 to
   464.0 ps (`runs/clock_spread.rst`). Route-11's log meets the 40 ps limit
-  (12.7 ps); the slice's first build reads 44.8 ps routed; the top's
+  (12.7 ps); the slice reads 42.2 ps routed; the top's
   reworked clock stage brought its rising-edge registers within 39.9 ps on
   route-10's views (`runs/top_clock_attempt.rst`), and its nine falling-edge
   sensor flops stand 31 to 37 ps later.
