@@ -191,7 +191,10 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   route-10's views (`runs/top_clock_attempt.rst`), and its nine falling-edge
   sensor flops stand 31 to 37 ps later.
 - **DRC windows.** The sign-off deck checks 36 windows of 10 um per run, a
-  draw that `--seed` changes. On the route-7 partitions, 25 draws of the log
+  draw that `--seed` changes. Route-11's log was drawn with seeds 1 to 20,
+  which covered 80 of its 81 windows with no judged marker (window 6, filler
+  alone, never drawn), and the slice's unsigned route-11 layout once, 36 of
+  110 windows, with none (`runs/drc_windows_route11.txt`). On the route-7 partitions, 25 draws of the log
   covered 80 of its 81 windows and 12 draws of the slice 82 of its 110, with
   no judged marker in any (`runs/drc_windows.csv`, written by
   `flow/checks/drc_windows.py` from the runs' folders). Never drawn: the
