@@ -121,12 +121,38 @@ $$($(1)_DIR)/route.odb.md5: $$($(1)_DIR)/clock.odb flow/$(1)/route.tcl flow/lib/
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.odb.md5
 	$$($(1)_ENV) $(OPENROAD) flow/$(1)/route.tcl > $$($(1)_DIR)/logs/route.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route.log; exit 1; }
 
+# Register skew and hold are repaired on the routed database's own
+# parasitics, in rounds of an extraction and a repair until an extraction
+# finds no miss (flow/lib/route_fix.tcl). A route without misses passes
+# through unchanged.
+$$($(1)_DIR)/route_fix.odb.md5: $$($(1)_DIR)/route.odb flow/$(1)/fix.tcl flow/lib/route_fix.tcl flow/lib/tree.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+	$$(call stamp,)
+
+$$($(1)_DIR)/route_fix.odb: $$($(1)_DIR)/route_fix.odb.md5
+	rm -f $$@
+	input=route; \
+	for round in 1 2 3; do \
+	  $$($(1)_ENV) ROUTE_FIX_STEP=extract ROUTE_FIX_INPUT=$$$$input ROUTE_FIX_ROUND=$$$$round $(OPENROAD) flow/$(1)/fix.tcl \
+	    > $$($(1)_DIR)/logs/route_fix_extract_$$$$round.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_fix_extract_$$$$round.log; exit 1; }; \
+	  grep "^route fix:" $$($(1)_DIR)/logs/route_fix_extract_$$$$round.log | tail -1; \
+	  misses=$$$$(cat $$($(1)_DIR)/reports/route_fix_misses.txt); \
+	  if [ $$$$misses -eq 0 ]; then break; fi; \
+	  if [ $$$$round -eq 3 ]; then echo "route fix: $$$$misses misses left after two rounds"; break; fi; \
+	  $$($(1)_ENV) ROUTE_FIX_STEP=repair ROUTE_FIX_INPUT=$$$$input ROUTE_FIX_ROUND=$$$$round $(OPENROAD) flow/$(1)/fix.tcl \
+	    > $$($(1)_DIR)/logs/route_fix_$$$$round.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_fix_$$$$round.log; exit 1; }; \
+	  grep "^route fix:" $$($(1)_DIR)/logs/route_fix_$$$$round.log | tail -1; \
+	  input=route_fix; \
+	done; \
+	if [ $$$$input = route ]; then \
+	  cp $$($(1)_DIR)/route.odb $$@; cp $$($(1)_DIR)/reports/route.drc.rpt $$($(1)_DIR)/reports/route_fix.drc.rpt; \
+	fi
+
 # The router's last markers are mended on the routed database.
-$$($(1)_DIR)/route_drc.odb.md5: $$($(1)_DIR)/route.odb flow/lib/route_eco.tcl $$($(1)_SETUP) FORCE
+$$($(1)_DIR)/route_drc.odb.md5: $$($(1)_DIR)/route_fix.odb flow/lib/route_eco.tcl $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/route_drc.odb: $$($(1)_DIR)/route_drc.odb.md5
-	$$($(1)_ENV) $(OPENROAD) flow/lib/route_eco.tcl > $$($(1)_DIR)/logs/route_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_eco.log; exit 1; }
+	$$($(1)_ENV) ECO_INPUT=route_fix $(OPENROAD) flow/lib/route_eco.tcl > $$($(1)_DIR)/logs/route_eco.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/route_eco.log; exit 1; }
 	@grep "^route eco:" $$($(1)_DIR)/logs/route_eco.log | tail -1
 
 # Then the timing ECO, in a session that reads the SPEF written above.

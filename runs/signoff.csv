@@ -15,18 +15,18 @@ pfu_log,timed_endpoints,5262
 pfu_log,wire_length_um,57535.2
 pfu_slice,bench_entries_per_cycle,0.5
 pfu_slice,bench_records_per_cycle,4
-pfu_slice,cell_area_um2,3753.48
+pfu_slice,cell_area_um2,3747.35
 pfu_slice,core_area_um2,9706.2
 pfu_slice,die_area_um2,10136.6
 pfu_slice,excepted_endpoints,0
 pfu_slice,exceptions,4
-pfu_slice,hold_slack_ns,0.002729
+pfu_slice,hold_slack_ns,0.005576
 pfu_slice,period_ns,1
-pfu_slice,power_mw,49.9001
-pfu_slice,setup_slack_ns,0.028036
+pfu_slice,power_mw,50.1917
+pfu_slice,setup_slack_ns,0.017116
 pfu_slice,synth_cells,14484
 pfu_slice,timed_endpoints,28400
-pfu_slice,wire_length_um,177412
+pfu_slice,wire_length_um,176616
 pfu_top,bench_entries_per_cycle,0.5
 pfu_top,bench_records_per_cycle,4
 pfu_top,cell_area_um2,1405.96

@@ -209,3 +209,28 @@ Open points
 - The falling-edge launch flops stay outside the 40 ps at SS.
 - The figures were taken on route-10's partition views. The flat timing
   and the sign-off run were not run.
+
+Route-11 partition views: hold margins
+--------------------------------------
+
+On the slice's route-11 views (its first build, whose inputs from the top's
+flops count 10 ps of minimum delay) and the same placed top, the top's
+functional endpoints took many more hold buffers. Two trials, each from the
+same placed database, ran the clock and route stages of this change; the
+first also ran ``route_fix.tcl``. The hold buffers are the RSZ-0032 lines of
+each stage's log (the functional pass, then the scan pass).
+
+====================================  ======================================  ===================
+figure                                margins 15 / 20 ps                      margins 12 / 12 ps
+====================================  ======================================  ===================
+clock stage, functional + scan        786 + 17                                634 + 17
+route stage, functional + scan        594 + 8                                 303 + 7
+setup after the global route repair   -13.1 ps                                -13.1 ps
+route fix round 1, extracted          setup 14.0, hold -3.9, 3 under 5 ps     not run
+====================================  ======================================  ===================
+
+The first column's routed and extracted top had three endpoints under the
+5 ps that ``route_fix.tcl`` repairs to on extracted wires, so the functional
+margins of the clock stage (15 ps) and the route stage (20 ps) were more
+than the change from the estimate needs. Both now take 12 ps, the scan
+inputs' margin. The second trial stopped after the route stage.

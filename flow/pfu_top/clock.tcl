@@ -5,7 +5,13 @@ source flow/lib/tree.tcl
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_min_sinks 16               ;# smaller gated nets get no tree
-set clock_hold_margin 15                  ;# ps, at both corners
+# The functional endpoints took 15 ps here until route-11. On route-11's
+# slice views the top put in 803 hold buffers at this stage and 602 at the
+# route stage, and the routed and extracted top then had 3 endpoints under
+# the route fix's 5 ps (runs/top_clock_attempt.rst, route-11 trial). The
+# route fix repairs on extracted wires, so the margins here only keep hold
+# above zero across the estimate's change (7.4 ps at worst on route-10).
+set clock_hold_margin 12                  ;# ps, at both corners
 set scan_hold_margin 12                   ;# ps, scan inputs only
 
 open_level_stage place {ss ff}

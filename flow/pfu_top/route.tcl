@@ -16,7 +16,10 @@ set routing_adjustment 0.10
 # ps). Most hops keep 14 to 18 ps of hold from QN to SI at ff, under the
 # 20 ps margin, and 1,349 of the 1,932 ended with a hold buffer. Scan inputs
 # get a margin of their own.
-set route_hold_margin 20                  ;# ps, at both corners
+# Functional endpoints went to 20 ps until route-11; the routed repair
+# (flow/pfu_top/route_fix.tcl) takes each endpoint to 5 ps on extracted
+# wires, so this margin need only cover the change from the estimate.
+set route_hold_margin 12                  ;# ps, at both corners
 set route_scan_hold_margin 12             ;# ps, scan inputs only
 set route_iterations 64
 set route_threads 4
