@@ -358,3 +358,33 @@ tree, no routing).
      - 0
      - 7,347
      - route_11.rst
+   * - route-12
+     - pfu_slice
+     - route-11's second build through the routed repair (30 clock delay buffers behind their nodes, 27 hold buffers, one round) and the timing ECO, to GDS; 760 hold buffers, register skew 34.3 ps at SS, power 50.19 mW; whole sign-off PASS, recorded
+     - +17.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,747
+     - route_12.rst
+   * - route-12
+     - pfu_log
+     - route-11's layout, passed through the routed repair unchanged (no miss); whole sign-off PASS again, recorded
+     - +41.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 755
+     - route_12.rst
+   * - route-12
+     - pfu_top
+     - rebuilt from the clock stage on the route-12 partitions with functional hold margins of 12 ps, to GDS; 967 hold buffers; whole sign-off PASS, recorded; flat setup -12.4 ps at SS, flat hold -2.2 ps at FF and the unit's register skew 86.4 ps at SS miss their own checks
+     - +47.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 1,327
+     - route_12.rst

@@ -86,7 +86,7 @@ Partition results
 Final reports (``build/LEVEL/reports/final_*.txt``) and whole sign-off
 runs, both with ``--record`` (``runs/signoff.csv``); hold buffers and power
 from ``make hold-power RUN=route-12`` on the partitions
-(``runs/hold_power_route12_partitions.txt``):
+(``runs/hold_power_route12.txt``):
 
 ==================================  =================  =================  =================
 figure                              slice route-10     slice route-12     log route-12
@@ -118,3 +118,77 @@ leaf buffers 1.30 mW, the 413 upper tree buffers 0.44 mW and the five memory
 clock buffers 0.15 mW; the tree builder's 347 dummy loads take 0.07 mW. Not tried: fewer
 balance buffers ahead of free-running leaves, smaller twins, and a tree
 without dummy loads, each a new clock stage and route.
+
+The top on route-12's partitions
+--------------------------------
+
+``make final-pfu_top`` rebuilt the top from its clock stage on the route-12
+views (the placement was unchanged), with the functional hold margins at 12
+ps (``runs/top_clock_attempt.rst``, section *Route-11 partition views: hold
+margins*). Hold buffers by the RSZ-0032 lines of each log, and the final
+report's count:
+
+======================================  ==========================================
+stage                                   figure
+======================================  ==========================================
+clock stage, functional + scan          307 + 13 hold buffers (data 57 below zero
+                                        before the repair)
+route stage, functional + scan          114 + 1
+route fix round 1, extracted            setup +13.1 ps, hold +5.3 ps, no endpoint
+                                        under 5 ps; 4 reset pins, 5 partition pins
+                                        and 2 port groups to change
+route fix round 1, repair               64 hold buffers after the clock changes
+route fix round 2, extracted            setup +13.3 ps, hold -11.9 ps, 270
+                                        endpoints under 5 ps
+route fix round 2, repair               387 hold buffers; 70 router markers left
+route fix round 3, extracted            setup +13.3 ps, hold +5.0 ps, none under
+                                        5 ps
+routing ECO                             77 nets routed again, 70 markers to 0
+final report                            8,106 cells, 967 hold buffers; setup
+                                        +47.9 ps at SS, hold +4.9 ps at FF
+whole sign-off (``--record``)           SIGNOFF PASS, 236.66 mW, port skew 24.6 ps
+======================================  ==========================================
+
+Every partition pin gets a buffer beside it in the route fix's first round
+(``flow/pfu_top/route_fix.tcl``, clock balance). The slices' registers came
+7 to 17 ps before the top's (366.5 to 376.0 against 383.4 ps at SS), and
+their BUFx2 took them to 407.9 to 426.0 ps, 25 to 43 ps after, where the
+balance counts 21 ps a step. Read on the first round's database with the
+second round's SPEF, the BUFx2 beside ``u_slice0/clk`` took 27 ps with 48
+ps of slew at its input from the branch, its wire to the pin's 10.5 fF
+another 17 ps, and the branch buffer's own output came 10 ps later than
+before, its net having been routed again. The balance adds delay only, so
+the slices stayed late, and the top's inputs into them then fell under the
+hold margin: the 451 hold buffers of the route fix's repairs, and the 70
+markers among them at the slices' fault inputs on the lower left, follow
+from that step.
+
+Own checks on this build (``make timing-flat``, ``make timing-clock``):
+
+- Flat setup at SS in func -12.4 ps (TNS -259.9 ps), from ``replay1_ready``
+  and ``replay0_ready`` into ``u_slice1`` and ``u_slice0``'s
+  ``u_tracker.out_record[*]``: the port's reference arrival is 453.1 ps and
+  the capture register's clock 399.9 ps, and the path passes four hold
+  buffers (two at the top, one in the slice, ``input1729`` between them).
+- Flat hold at FF -2.2 ps in both modes, from ``u_command_station2.key_q``
+  into ``u_slice2/u_replay.key``, the late capture of slice 2.
+- The unit's clk register skew 86.4 ps at SS (366.3 to 452.7 ps), against
+  70 ps; 75.1 ps at FF. The slice alone reads 34.4 ps and the log 12.7 ps.
+
+Trial: a BUFx12 beside each partition pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same routed top, the route fix was run again with a BUFx12 as the
+first buffer beside a partition pin (15 ps counted a step), in a build
+folder of its own. Its first round set the same five pins, and its second
+extraction read::
+
+    route fix: round 2, route_fix extracted, setup 13.3 ps, hold -12.6 ps, 0 slew and 0 capacitance misses, 0 partition pins over the slew limit, 234 endpoints under the 5.0 ps hold margin
+    route fix: u_slice0/clk at 194.9 ps, registers 404.1 ps against the top's 383.0 ps at ss, 1 buffers beside it, +0
+    route fix: u_slice2/clk at 178.6 ps, registers 387.8 ps against the top's 383.0 ps at ss, 1 buffers beside it, +0
+
+The step is 28 ps for slices 0 and 1 and 21 ps for slices 2 and 3, against
+42 to 49 ps with a BUFx2: slices 0 and 1 still come 21 ps after the top's
+registers. The step is still the buffer plus the branch net's new route,
+so a pin's first buffer belongs in the clock stage, where the route and
+its estimate see it, rather than in the routed repair.

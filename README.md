@@ -13,21 +13,22 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 (`pfu_slice`), one hardened log partition (`pfu_log`) and the top
 (`pfu_top`), with 23 SRAMs.
 
-![Routed top level (run route-10): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
+![Routed top level (run route-12): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
 
-**Route 11 (work towards release 1.1, not released).** The partitions' clock
-trees are now balanced through the clock gates, their memories lead the
-registers by about 70 ps, their scan chains follow the clock tree, and the
-inputs that the top's flops launch count 10 ps of minimum delay
-(`runs/route_11.rst`). `pfu_log` and `pfu_slice` were rebuilt on these
-scripts. The log gives SIGNOFF PASS in a whole `signoff run --record`; the
-slice misses its own hold by 1.2 ps and was not signed off. The
-top's clock stage was reworked as well (`runs/top_clock_attempt.rst`), but
-the top has not yet been rebuilt to GDS and signed off on the route-11
-partitions: every `pfu_top` figure below, and the own checks that read the
-whole unit, still come from route-10's incremental build on the route-7
-partitions and route-10's scripts. The release run has not been made on the
-committed scripts.
+**Route 12 (work towards release 1.1, not released).** The partitions' clock
+trees are balanced through the clock gates, their memories lead the
+registers by 70 to 99 ps at SS, their scan chains follow the clock tree, and
+the inputs that the top's flops launch count 10 ps of minimum delay
+(`runs/route_11.rst`). A stage after the detailed route now delays the early
+registers and repairs hold on the routed, extracted database
+(`flow/lib/route_fix.tcl`, `runs/route_12.rst`). On these scripts all three
+levels give SIGNOFF PASS in whole `signoff run --record`s: `pfu_slice`
+(register skew 34.4 ps at SS, own hold +5.6 ps at FF) and `pfu_log` on their
+route-12 layouts, and `pfu_top` rebuilt on them. The own checks do not all
+pass on that build: flat timing misses setup by 12.4 ps at SS and hold by
+2.2 ps at FF, and the unit's register skew is 86.4 ps at SS against 70
+(see *Open items*). The release run has not been made on the committed
+scripts, so route-12 is not a release.
 
 **Route 10.** Every level gave SIGNOFF PASS in a whole `signoff run` of
 both modes with an empty pending list: `pfu_slice` and `pfu_log` on their
@@ -61,21 +62,21 @@ failing test. The planned starting utilizations give these outlines
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
-| main clock, log | 1.0 GHz at SS | setup +41.6 ps, hold +8.6 ps (FF), routed and extracted, both modes | route-11 sign-off |
-| main clock, slice | 1.0 GHz at SS | setup +28.0 ps, hold +2.7 ps (FF), routed and extracted, both modes | route-7 sign-off (route-5's layout rebuilt) |
-| main clock, top | 1.0 GHz at SS | setup +43.1 ps (SS), hold +5.7 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 25.4 ps at SS against 50 ps | route-10 sign-off |
-| partition clock latency | one target for all partitions | log 185.3 ps, slice 195.1 ps, at SS routed (180.5 ps and 173.3 ps behind the clock pin, without the port driver); port skew log 24.2 ps, slice 39.9 ps against 50 ps; at the top each partition's registers within 17 ps after the top's | route-7 sign-off and views; route-10 |
+| main clock, log | 1.0 GHz at SS | setup +41.6 ps, hold +8.6 ps (FF), routed and extracted, both modes | route-11 layout, route-12 sign-off |
+| main clock, slice | 1.0 GHz at SS | setup +17.1 ps, hold +5.6 ps (FF), routed and extracted, both modes | route-12 sign-off |
+| main clock, top | 1.0 GHz at SS | setup +47.9 ps (SS), hold +4.9 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 24.6 ps at SS against 50 ps | route-12 sign-off |
+| partition clock latency | one target for all partitions | log 208.0 ps, slice 231.1 ps, mean register latency at SS routed (201.9 ps and 209.2 ps behind the clock pin, without the port driver); port skew log 9.5 ps, slice 10.9 ps against 50 ps; at the top the log's registers 3.6 ps, slices 2 and 3 25 ps and slices 0 and 1 42 ps after the top's | route-12 sign-off and views; the top's route fix, route-12 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | slice 4.4%, log 3.0%, top 3.9%; 3,495 of the whole unit's 82,075 routed cells (4.3%) | `make timing-slvt`, route-10 |
-| static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-7 sign-off |
-| static IR drop, top share | 1.5% per rail | VDD 0.69%, VSS 0.88% (6.17 mV), VDD_SENSOR 0.05% in the routed top's whole run, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | route-10 sign-off; route-7 early run |
-| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.31 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-10 |
+| SLVT share | at most 25% of cells | slice 4.6%, log 3.3%, top 4.4%; 3,576 of the whole unit's 80,245 routed cells (4.5%) | `make timing-slvt`, route-12 |
+| static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-12 sign-off |
+| static IR drop, top share | 1.5% per rail | VDD 0.69%, VSS 0.88% (6.18 mV), VDD_SENSOR 0.05% in the routed top's whole run, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | route-12 sign-off; route-7 early run |
+| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.33 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-12 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | slice and log clean (route-7 whole runs; DRC on 82 of 110 and 80 of 81 windows over all draws); top LVS clean on route-10's stream, top DRC clean in five draws of 212 windows (506 of its 1,058 windows drawn, 198 of the rest wholly in the notch; `runs/drc_windows.txt`), with 166,988 to 184,146 markers a draw of rules that stock blocks break too | route-7 sign-off; route-10 sign-off and `--seed` 1 to 4 |
-| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes (chain 10 shifts 1,847 flops in 1,846 cycles); clock reports pass (top clk skew 144.6 ps, slice 100.3 ps, log 74.1 ps at SS; clock pins held to 60 ps at TT); flat timing passes in all four sessions, setup +1.7 ps at SS, hold +2.7 ps at FF (worst boundary hold +4.4 ps) | `make own-checks`, route-10 |
+| DRC and LVS | clean | every level's whole route-12 run clean (DRC and LVS); over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker; the top's draws are listed in `runs/drc_windows_route12.txt` | route-12 sign-off and `--seed` draws |
+| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; the partitions' clock reports pass (slice 34.4 ps, log 12.7 ps at SS; clock pins within 60 ps at TT), the unit's fails at 86.4 ps against 70; flat timing fails: setup -12.4 ps at SS in func, hold -2.2 ps at FF in both modes (`runs/own_checks_route12.txt`); on route-10 all passed | `make own-checks`, route-12 |
 
 ### Clock trees and hold buffers (release 1.1 targets)
 
@@ -85,19 +86,27 @@ under route-10's, and ask for flat setup of +10 ps at SS and hold of +5 ps at
 FF, and +5 ps of own hold at FF in each partition. Route-10's figures are
 from `runs/clock_skew_route10.txt` and `runs/hold_power_route10.txt`.
 
-| target | route-10 | route-11 | run |
+| target | route-10 | route-12 | run |
 |---|---|---|---|
-| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps | `make timing-clock`, route-11 log |
-| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 42.2 ps (34.4 ps placed), not met | final report, route-11 slice's second build |
-| register skew at SS, flat, 70 ps | 144.6 ps | not measured: the top is not rebuilt | |
-| hold buffers, `pfu_log`, at most 452 | 905 | 576, not met | final report and `make hold-power`, route-11 |
-| hold buffers, `pfu_slice`, at most 660 | 1,321 | 733 (695 in the first build), not met | final report, route-11 |
-| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 766 on route-10's partition views (`runs/top_clock_attempt.rst`); not rebuilt on route-11's | |
-| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.849 mW (0.745 mW) | whole sign-off run, route-11 |
-| power, `pfu_slice` and `pfu_top` | 49.90 mW, 235.47 mW | not measured | |
-| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice -0.7 ps (-1.2 ps at SS), log +8.6 ps | final reports, route-11 |
-| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | not measured | |
-| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps; slice 226.3 ps mean register latency | views and final report, route-11 |
+| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps | `make timing-clock`, route-12 (route-11's layout) |
+| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 34.4 ps | `make timing-clock`, route-12 |
+| register skew at SS, flat, 70 ps | 144.6 ps | 86.4 ps, not met: slices 0 and 1 come 42 ps after the top's registers | `make timing-clock`, route-12 |
+| hold buffers, `pfu_log`, at most 452 | 905 | 576, not met | `make hold-power RUN=route-12` |
+| hold buffers, `pfu_slice`, at most 660 | 1,321 | 760, not met | `make hold-power RUN=route-12` |
+| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 967 | `make hold-power RUN=route-12` |
+| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.85 mW (0.74 mW) | whole sign-off run, route-12 |
+| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 50.19 mW (2.48 mW), not met | whole sign-off run, route-12 |
+| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 236.66 mW (1.41 mW), not met: four slices at 50.19 mW | whole sign-off run, route-12 |
+| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.6 ps, log +8.6 ps | whole sign-off runs, route-12 |
+| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | -12.4 ps, -2.2 ps, not met | `make timing-flat`, route-12 |
+| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps, slice 209.2 ps | views, route-12 |
+| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 366.3 to 452.7 ps, 235.4 to 310.5 ps | `make timing-clock`, route-12 |
+
+The hold buffers by cause, the clock network's power and the hold buffers'
+area and leakage of each level are in `runs/hold_power_route12.txt`
+(route-10: `runs/hold_power_route10.txt`). The routed repair, the top's
+build on the route-12 partitions and each miss's cause are in
+`runs/route_12.rst`.
 
 Figures that rest on abstract SRAM models, and so are estimates:
 
@@ -122,7 +131,7 @@ from its LEF, and its current from the specification's 2.1 mW (3 mA);
 
 ## Layout pictures
 
-The top from run route-10, the slice from route-7 and the log from route-11,
+The top and the slice from run route-12 and the log from route-11,
 made by `make picture-pfu_top`, `make picture-pfu_slice` and
 `make picture-pfu_log`.
 
@@ -154,42 +163,47 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   stages were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
   from the incremental build, and the row `timing-flat` in `signoff/pending`
   holds the clean checkout's figure.
-- **Route 11 is not finished.** The slice's build on the committed scripts
-  routes with no marker but misses its own hold by 1.2 ps at SS and 0.7 ps
-  at FF, from `scan_in[0]` into its latest register, the chain's first
-  (`runs/route_11.rst`), so it has no whole sign-off run. The top has
-  not been rebuilt on route-11's partitions and scripts, so neither the top's
-  sign-off, the flat checks nor the release run exist for them. A top built
-  to its clock and route stages on the log's and the slice's first route-11
-  views inserted 803 hold buffers at the clock stage and 602 at the route
-  stage, against 332 and 432 on route-10's views: the 10 ps input budget of
-  the partitions moves part of their hold repair to the top, and the top's
-  functional endpoints are still repaired to 15 and 20 ps.
-- **Hold buffers.** Three attempts (tree-1, tree-2 and route-11, in
-  `runs/route_11.rst`) brought the log from 905 to 576 hold buffers and the
-  slice from 1,321 to 695, short of half. What remains is mostly on the
-  partitions' input ports, where the hold uncertainty, the repair's margin
-  and 5% of the capture clock's latency as derate meet a budget of 10 ps.
-  The partitions' scan stitching (``flow/lib/tree.tcl``, a walk down the
-  tree) and the top's (``tree_order`` in ``flow/pfu_top/clock.tcl``, leaves
-  latest first) are separate procedures.
+- **Route 12's own checks.** All three levels give SIGNOFF PASS on
+  route-12, but three targets of flat timing and clock skew are missed on
+  that build (`runs/route_12.rst`): flat setup -12.4 ps at SS from
+  `replay1_ready` and `replay0_ready` into the trackers of slices 1 and 0,
+  flat hold -2.2 ps at FF from command station 2 into slice 2, and the
+  unit's register skew 86.4 ps at SS against 70. The cause is one step of
+  the top's routed repair: each partition pin gets a BUFx2 beside it, which
+  took the slices' registers 42 to 49 ps later where the balance counts 21
+  ps, and the balance only adds delay, so slices 0 and 1 stayed 42 ps after
+  the top's registers and slices 2 and 3 25 ps after. That step also put in
+  451 of the top's 967 hold buffers. A trial with a BUFx12 there left slices
+  0 and 1 21 ps late. The pin's first buffer belongs in the clock stage,
+  where the route sees it; not yet built.
+- **Hold buffers.** The top meets its target (967 against 1,055). Four
+  attempts (tree-1, tree-2, route-11 and route-12, in `runs/route_11.rst`
+  and `runs/route_12.rst`) brought the log from 905 to 576 (target 452) and
+  the slice from 1,321 to 760 (target 660). What remains is mostly
+  functional data on the partitions' input ports, where the hold
+  uncertainty, the repair's margin and 5% of the capture clock's latency
+  as derate meet a budget of 10 ps.
+- **Power.** The slice reads 50.19 mW against route-10's 49.90, all of it in
+  the clock network (2.48 against 2.19 mW): route-11's 427 balance buffers
+  take 0.28 mW. With four slices the top reads 236.66 mW against 235.47.
+  Fewer balance buffers ahead of free-running leaves, smaller delay twins
+  and a tree without the tree builder's 347 dummy loads are not tried yet.
 - **Release run.** Route-10 changed the top's `route_fix` stage, its stream
   and the partitions' views script, so the release run of release 1.0
   (`runs/release_1_0.rst`) stands for route-9's top, not route-10's. It has
   not been repeated on the committed scripts.
-- **Flat timing margins.** Flat timing passes, but with little room on the
-  compute-unit links: setup +1.7 ps at SS from `replay0_ready` into slice
-  0's tracker and boundary hold +4.4 ps at FF in shift. The slices' budget
-  for those inputs leaves them 370 ps inside, and slices 0 and 2 stand 15 to
-  17 ps after the top's registers, since a BUFx2 beside a pin, the
-  smallest step of the balance, adds 18 to 37 ps (`runs/route_10.rst`).
+- **Flat timing margins.** The compute-unit links have little room: on
+  route-10 flat setup read +1.7 ps at SS from `replay0_ready` into slice
+  0's tracker, and on route-12 -12.4 ps on the same paths. The slices'
+  budget for those inputs leaves them 370 ps inside, the flat check counts
+  the port from the unit's late mean arrival against the capture flop's
+  early arrival (453.1 against 399.9 ps on the worst path), and the top's
+  hold repair puts buffers on the same inputs.
 - **Clock spread.** On route-10 the slice's registers arrived from 146 to
   246 ps at SS, the log's from 128 to 203 ps and the unit's from 319.4 to
-  464.0 ps (`runs/clock_spread.rst`). Route-11's log meets the 40 ps limit
-  (12.7 ps); the slice reads 42.2 ps routed; the top's
-  reworked clock stage brought its rising-edge registers within 39.9 ps on
-  route-10's views (`runs/top_clock_attempt.rst`), and its nine falling-edge
-  sensor flops stand 31 to 37 ps later.
+  464.0 ps (`runs/clock_spread.rst`). On route-12 the slice reads 34.4 ps
+  and the log 12.7 ps, both under 40, and the unit 86.4 ps (366.3 to 452.7
+  ps), over 70, for the cause above.
 - **DRC windows.** The sign-off deck checks 36 windows of 10 um per run, a
   draw that `--seed` changes. Route-11's log was drawn with seeds 1 to 20,
   which covered 80 of its 81 windows with no judged marker (window 6, filler
