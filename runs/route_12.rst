@@ -192,3 +192,17 @@ The step is 28 ps for slices 0 and 1 and 21 ps for slices 2 and 3, against
 registers. The step is still the buffer plus the branch net's new route,
 so a pin's first buffer belongs in the clock stage, where the route and
 its estimate see it, rather than in the routed repair.
+
+The trial then ran to its final reports (routing ECO: 58 nets routed
+again, 56 markers to 0)::
+
+    ss  setup  WNS    50.2 ps  TNS       0.0 ps
+    ss  clock  mean latency 383.3 ps, registers from 366.2 to 425.7 ps
+        cells  7873 (hold buffers 734), cell area 32325 um2, utilization 78.1%
+    ff  hold   WNS     5.2 ps  TNS       0.0 ps
+
+Its repairs put in 299 cells in the second round against 468, and the top
+ended with 734 hold buffers against 967. Flat timing, the clock report and
+a sign-off run were not made on it, and the change is not in
+``flow/pfu_top/route_fix.tcl``: the signed-off route-12 top is the build
+above.

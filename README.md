@@ -204,22 +204,18 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   464.0 ps (`runs/clock_spread.rst`). On route-12 the slice reads 34.4 ps
   and the log 12.7 ps, both under 40, and the unit 86.4 ps (366.3 to 452.7
   ps), over 70, for the cause above.
-- **DRC windows.** The sign-off deck checks 36 windows of 10 um per run, a
-  draw that `--seed` changes. Route-11's log was drawn with seeds 1 to 20,
-  which covered 80 of its 81 windows with no judged marker (window 6, filler
-  alone, never drawn), and the slice's unsigned route-11 layout once, 36 of
-  110 windows, with none (`runs/drc_windows_route11.txt`). On the route-7 partitions, 25 draws of the log
-  covered 80 of its 81 windows and 12 draws of the slice 82 of its 110, with
-  no judged marker in any (`runs/drc_windows.csv`, written by
-  `flow/checks/drc_windows.py` from the runs' folders). Never drawn: the
-  log's window 6, and the slice's windows 0, 1, 10 to 13, 16, 21 to 24, 27,
-  32, 33, 43, 54, 55, 65, 66, 76, 77, 87, 88, 97, 98 and 106 to 108 (numbered
-  by row from the lower left), which hold filler, taps and at most 20 logic
-  cells each. The top's deck drew 212 of its 1,058 windows in the route-10
-  whole run and in four more draws (`--seed` 1 to 4), all without a judged
-  marker. Together they placed 506 windows; 552 windows were never drawn,
-  198 of them wholly in the notch, where the die has no layout. The list is
-  in `runs/drc_windows.txt`.
+- **DRC windows.** The sign-off deck checks a sample of windows per run, a
+  draw that `--seed` changes. Route-12's slice was drawn with seeds 1 to
+  25, which covered 87 of its 110 windows with no judged marker; the 23
+  never drawn hold filler and taps, at most 46 logic cells (window 96), or
+  lie under the memories, which have no layout. The log's layout is
+  route-11's, drawn with seeds 1 to 20 (80 of 81 windows; window 6, filler
+  alone, never drawn; `runs/drc_windows_route11.txt`). The route-12 top was
+  drawn with seeds 1 and 2 beside its whole run, 303 of its 1,058 windows,
+  with no judged marker; the four further draws that the release asks for
+  are not complete (`runs/drc_windows_route12.txt`). On route-10 the top's
+  whole run and four draws placed 506 windows, 198 of the 552 never drawn
+  wholly in the notch (`runs/drc_windows.txt`).
 - Mutant survivors: in the top's draw `log_filter`'s kept-way flag, which
   holds the design's value in every cycle where it is read, and the log's
   upper timestamp half, which shows only after 2^32 cycles; in the log's own
@@ -236,6 +232,10 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   serves the top's clock script too. `route_fix`'s reset delay buffers use a
   procedure of their own, since they go on signal nets of a routed database
   with extracted parasitics loaded.
+  The partitions' routed repair (`flow/lib/route_fix.tcl`) repeats the
+  legalize, rip-up and detailed-route steps of the top's
+  (`flow/pfu_top/route_fix.tcl`); the top's script was left as it stood
+  while route-12's top was built on it.
 - The partitions rebuild byte-identical databases from a clean checkout
   (route-7 against the release run); their streams differ only in the
   structures' time stamps (KLayout's layout comparison finds them equal).
