@@ -388,3 +388,13 @@ tree, no routing).
      - 0
      - 1,327
      - route_12.rst
+   * - route-13
+     - pfu_top
+     - rebuilt from the clock stage on the route-12 partitions, with a buffer beside each partition pin at the clock stage, the balance to the views' latency behind the pin and a register-tree step in the routed repair, to GDS; 853 hold buffers, unit register skew 46.4 ps at SS; whole sign-off PASS, recorded; flat setup -22.6 ps at SS misses its own check, flat hold +1.4 ps at FF
+     - +10.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,320
+     - route_13.rst

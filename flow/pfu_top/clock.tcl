@@ -278,6 +278,32 @@ dict for {group iterms} $groups {
     $iterm connect $net
   }
 }
+# Each partition pin then gets a buffer of its own beside it, so that no pin
+# hangs on the far end of a group's branch wire. The routed repair put that
+# buffer in until route-12, after the tree was balanced: with the branch's
+# slew and its net routed again it added 42 to 49 ps where 21 were counted,
+# the balance there only adds delay, and the slices' registers stayed 25 to
+# 43 ps after the top's, which cost flat setup and hold and 451 hold buffers
+# (runs/route_12.rst). Put in here, it is in every estimate that the balance
+# below reads, and in the route. The pin buffer and the early pins' delay
+# buffers are SLVT, as the register tree's delay buffers are, so that the
+# balance made at SS holds at FF: an LVT BUFx2 beside each pin took 33 ps at
+# SS and 11 at FF, the top's registers then came 15 ps later at FF against
+# the partitions' ones than at SS, and 199 hold endpoints fell below zero
+# at this stage where route-12's had 57.
+set pin_buffer BUFx12_ASAP7_75t_SL
+set pin_delay BUFx2_ASAP7_75t_SL
+proc pin_delay_point {iterm} {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] \
+    [expr {[ord::dbu_to_microns $y] + ($y > [[$inst getBBox] yMax] - 2000 ? 1.5 : -3.0)}]]
+}
+foreach iterm $partition_pins {
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [clock_buffer $pin_buffer clock_partition_[[$iterm getInst] getName]_delay_pin $net {*}[pin_delay_point $iterm]]
+}
 # Port register branch: a root buffer at the clk port, then one buffer for
 # each group of registers within port_group_span, at the group's centre.
 set port_root [clock_buffer $port_branch_root clock_port_root $clk_net $port_x 2.0]
@@ -333,12 +359,9 @@ for {set round 0} {$round < 8} {incr round} {
   set early [dict filter $arrivals script {iterm arrival} {expr {$latest - $arrival > $branch_tolerance}}]
   if {[dict size $early] == 0} break
   dict for {iterm arrival} $early {
-    set inst [$iterm getInst]
     set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
     $iterm disconnect
-    $iterm connect [clock_buffer $branch_delay clock_partition_[$inst getName]_delay_$round $net \
-      [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + ($y > [[$inst getBBox] yMax] - 2000 ? 1.5 : -3.0)}]]
+    $iterm connect [clock_buffer $pin_delay clock_partition_[[$iterm getInst] getName]_delay_$round $net {*}[pin_delay_point $iterm]]
     incr padded
   }
   estimate_parasitics -placement
@@ -400,23 +423,27 @@ balance_through_gates ss [median_arrival_ps ss] $clock_balance_step $clock_balan
 report_register_spread balance
 
 # BALANCE TO THE PARTITIONS
-# Each partition's routed tree, as its final report gives it at the slow
-# corner on extracted parasitics, averaged over the five instances.
+# Each partition's latency behind its clock pin, as its slow view was written
+# from the routed and extracted block, averaged over the five instances. The
+# final report's mean latency, read here until route-12, also counts the port
+# driver (about 19 ps at SS in the slice), where the routed repair and flat
+# timing start at the pin, so the slices' registers came 7 to 17 ps before
+# the top's once routed (runs/route_12.rst).
 proc partition_latency_ps {} {
   global views_dir
   set values {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {$name ni $::partitions} continue
-    set report $views_dir/$name/reports/final_ss.txt
-    if {![file exists $report]} {
-      error "clock: $report is missing, so the partition's tree latency is unknown"
+    set file $views_dir/$name/views/${name}_ss.latency.txt
+    if {![file readable $file]} {
+      error "clock: $file is missing, so the latency behind the partition's clock pin is unknown"
     }
-    set handle [open $report]
-    set found [regexp {clock +mean latency ([0-9.]+) ps} [read $handle] -> latency]
+    set handle [open $file]
+    set found [regexp {clock pin latency ([0-9.]+) ps} [read $handle] -> latency]
     close $handle
     if {!$found} {
-      error "clock: no mean latency in $report"
+      error "clock: no clock pin latency in $file"
     }
     lappend values $latency
   }

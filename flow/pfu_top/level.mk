@@ -19,7 +19,7 @@ pfu_top_SDC := constraints/pfu_top/func.sdc constraints/pfu_top/shift.sdc
 # floorplan run before the partitions are built.
 pfu_top_PARTITION_VIEW_FILES := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/$(name).lef \
   $(foreach corner,ff ss tt,$(PARTITION_VIEWS)/$(name)/views/$(name)_$(corner).lib))
-pfu_top_PARTITION_REPORTS := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/reports/final_ss.txt)
+pfu_top_PARTITION_LATENCY := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/$(name)_ss.latency.txt)
 ifeq ($(PARTITION_VIEWS),$(BUILD))
 pfu_top_PARTITION_SIGNOFF := $(foreach name,$(pfu_top_BLACKBOXES),$(BUILD)/signoff/$(name)-full/report.json)
 endif
@@ -68,7 +68,7 @@ $(pfu_top_DIR)/reports/ir_final.txt: $(pfu_top_DIR)/final.odb flow/pfu_top/ir_se
 	$(pfu_top_ENV) PARTITION_SIGNOFF=$(BUILD)/signoff IR_STAGE=final $(OPENROAD) flow/pfu_top/ir_sensor.tcl > $(pfu_top_DIR)/logs/ir_final.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/ir_final.log; exit 1; }
 	@cat $@
 
-$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/lib/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(pfu_top_PARTITION_REPORTS) FORCE
+$(pfu_top_DIR)/clock.odb.md5: $(pfu_top_DIR)/place.odb flow/pfu_top/clock.tcl flow/lib/tree.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(pfu_top_PARTITION_LATENCY) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/clock.odb: $(pfu_top_DIR)/clock.odb.md5
@@ -91,7 +91,6 @@ $(pfu_top_DIR)/route.odb: $(pfu_top_DIR)/route.odb.md5
 # extraction finds slew or capacitance misses or hold under the repair's
 # margin, a reset pin is short of removal or a clock pin or group is off
 # balance, at most three repairs, and the count left is printed.
-pfu_top_PARTITION_LATENCY := $(foreach name,$(pfu_top_BLACKBOXES),$(PARTITION_VIEWS)/$(name)/views/$(name)_ss.latency.txt)
 $(pfu_top_PARTITION_LATENCY): %_ss.latency.txt: %_ss.lib ;
 
 $(pfu_top_DIR)/route_fix.odb.md5: $(pfu_top_DIR)/route.odb flow/pfu_top/route_fix.tcl $(pfu_top_SDC) $(pfu_top_SETUP) $(pfu_top_PARTITION_LATENCY) FORCE

@@ -192,11 +192,14 @@ if {$::env(ROUTE_FIX_STEP) eq "removal"} {
 # so that its registers arrive with the top's (pin arrival plus the latency
 # behind the pin that the partition's view gives), and for each port group,
 # so that it arrives at the top's mean. Every partition pin gets at least one
-# buffer beside it, so that no pin hangs on the far end of a branch wire.
+# buffer beside it, so that no pin hangs on the far end of a branch wire;
+# the clock stage puts that buffer in, and a pin found without one here gets
+# it as a step.
 set clock_tolerance 10.0                  ;# ps at ss
 set clock_step_master BUFx2_ASAP7_75t_L
 set clock_step_estimate 21.0              ;# ps at ss, a BUFx2 beside a pin (route-9, u_log)
 set clock_leaf_reach 5.0                  ;# um from a pin to the buffer beside it
+set clock_pin_masters {BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
 set clock_list $build_dir/reports/route_fix_clock.txt
 
 # With one corner loaded, the session names it itself.
@@ -222,15 +225,18 @@ proc partition_pin_latency_ps {master} {
   return $latency
 }
 
-# The delay buffers in front of a pin, nearest first: each a BUFx2 whose
-# output drives that one pin alone.
-proc chain_ahead {iterm reach} {
+# The delay buffers in front of a pin, nearest first: each a buffer of the
+# given masters whose output drives that one pin alone.
+proc chain_ahead {iterm reach {masters ""}} {
+  if {$masters eq ""} {
+    set masters [list $::clock_step_master]
+  }
   set chain {}
   lassign [$iterm getAvgXY] found pin_x pin_y
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
     set driver [net_driver $net]
-    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::clock_step_master} {
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $masters} {
       break
     }
     set loads 0
@@ -258,6 +264,22 @@ proc chain_step_ps {chain end} {
   return [expr {([arrival_ps $end] - $first) / [llength $chain]}]
 }
 
+# The register tree's delay buffer that the clk port drives.
+set register_step_master BUFx12_ASAP7_75t_SL
+set register_step_estimate 19.4           ;# ps at ss, one of the clock stage's register delay buffers
+proc register_chain_head {} {
+  set found {}
+  foreach iterm [[port_net [ord::get_db_block] clk] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_register_delay_* [[$iterm getInst] getName]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "route fix: the clk port drives [llength $found] register delay buffers"
+  }
+  return [lindex $found 0]
+}
+
 if {$::env(ROUTE_FIX_STEP) eq "clock"} {
   open_stage $input ss
   read_spef $spef
@@ -269,28 +291,54 @@ if {$::env(ROUTE_FIX_STEP) eq "clock"} {
   set registers_mean [expr {1e12 * [lindex [dict values $means] 0]}]
   set changes {}
 
+  # Partition pins. The clock stage puts a buffer beside each pin, and the
+  # steps of this session go in ahead of that chain, so that a BUFx2 never
+  # drives a partition's pin: one there took 56 ps with 71 ps of slew
+  # (route-12). Only those steps can come out again. A partition that stays
+  # late without them delays the top's register tree instead, by a buffer
+  # ahead of its first delay buffer at the clk port, and the other pins are
+  # then counted against the later mean. Routed, the left branch brought
+  # slices 0 and 1 21 ps after slices 2 and 3 where the clock stage's
+  # estimate had them within 2 ps (route-13's first route fix).
+  set entries {}
+  set register_steps 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $partitions} continue
     set name [$inst getName]/clk
-    set iterm [$inst findITerm clk]
+    set chain [chain_ahead [$inst findITerm clk] $clock_leaf_reach $clock_pin_masters]
+    set removable 0
+    foreach buffer [lreverse $chain] {
+      if {[[$buffer getMaster] getName] ne $clock_step_master || [string match clock_partition_* [$buffer getName]]} break
+      incr removable
+    }
     set arrival [arrival_ps $name]
     set registers [expr {$arrival + [partition_pin_latency_ps $master]}]
-    set chain [chain_ahead $iterm $clock_leaf_reach]
-    set step [chain_step_ps $chain $name]
-    set count [expr {round(($registers_mean - $registers) / $step)}]
-    if {abs($registers_mean - $registers) <= $clock_tolerance} {
+    lappend entries [list $name $arrival $registers $chain $removable]
+    set late [expr {$registers - $registers_mean - $removable * $clock_step_estimate - $clock_tolerance}]
+    if {$late > 0} {
+      set register_steps [expr {max($register_steps, int(ceil($late / $register_step_estimate)))}]
+    }
+  }
+  set target [expr {$registers_mean + $register_steps * $register_step_estimate}]
+  if {$register_steps} {
+    set head [register_chain_head]
+    puts [format "route fix: %d register delay buffers ahead of %s, the top's registers from %.1f to about %.1f ps at ss" \
+      $register_steps [$head getName] $registers_mean $target]
+    lappend changes [list register [$head getName] $register_steps]
+  }
+  foreach entry $entries {
+    lassign $entry name arrival registers chain removable
+    set count [expr {round(($target - $registers) / $clock_step_estimate)}]
+    if {abs($target - $registers) <= $clock_tolerance} {
       set count 0
     }
     if {![llength $chain]} {
       set count [expr {max(1, $count)}]
     }
-    set count [expr {max($count, 1 - [llength $chain])}]
+    set count [expr {max($count, -$removable)}]
     puts [format "route fix: %s at %.1f ps, registers %.1f ps against the top's %.1f ps at ss, %d buffers beside it, %+d" \
-      $name $arrival $registers $registers_mean [llength $chain] $count]
-    if {$registers - $registers_mean > $clock_tolerance + $step * [llength $chain]} {
-      error [format "route fix: %s registers at %.1f ps, after the top's %.1f ps even without its delay buffers" $name $registers $registers_mean]
-    }
+      $name $arrival $registers $target [llength $chain] $count]
     if {$count != 0} {
       lappend changes [list pin $name $count]
     }
@@ -557,10 +605,13 @@ proc pin_side_point {iterm} {
   return [list [expr {[$box xMax] + $gap}] $y]
 }
 
-proc add_step_ahead {iterm name x y} {
+proc add_step_ahead {iterm name x y {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_step_master
+  }
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_step_master] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $iterm disconnect
@@ -599,19 +650,35 @@ foreach line [split [string trim [read $handle]] \n] {
     continue
   }
   lassign $line kind name count
+  if {$kind eq "register"} {
+    set head [$block findInst $name]
+    lassign [$head getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      add_step_ahead [$head findITerm A] clock_register_delay_route_${round}_$index $x $y $register_step_master
+    }
+    incr clock_changes $count
+    puts "route fix: clock register tree, [format %+d $count] delay buffers ahead of $name"
+    continue
+  }
   if {$kind eq "pin"} {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set chain [chain_ahead $iterm $clock_leaf_reach]
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    set chain [chain_ahead $pin $clock_leaf_reach $clock_pin_masters]
+    if {[llength $chain]} {
+      set iterm [[lindex $chain end] findITerm A]
+      lassign [[lindex $chain end] getLocation] x y
+    } else {
+      set iterm $pin
+      lassign [pin_side_point $iterm] x y
+    }
   } else {
     set iterm [[$block findInst $name] findITerm A]
     set chain [chain_ahead $iterm 1e9]
+    lassign [[$iterm getInst] getLocation] x y
   }
-  lassign [pin_side_point $iterm] x y
   for {set index 0} {$index < $count} {incr index} {
     if {$kind eq "pin"} {
       add_step_ahead $iterm clock_pin_[regsub -all {\W} $name _]_${round}_$index $x $y
     } else {
-      lassign [[$iterm getInst] getLocation] x y
       add_step_ahead $iterm ${name}_delay_${round}_$index $x $y
     }
   }
