@@ -126,9 +126,12 @@ The worst flat path is the same as on route-12, ``replay1_ready`` into
 
 The port's reference is the unit's late mean register arrival, which the
 route fix's register step made 19.6 ps later, and the two hold buffers at
-the top take 46 ps at SS. Their hold is not short: the same input reads
-+23.9 ps of hold at FF in the top's own analysis and +23.8 ps in the flat
-one. They were put in at the route stage (above). Flat hold is short only
+the top take 46 ps at SS. The same input reads +23.9 ps of hold at FF in
+the top's own analysis and +23.8 ps in the flat one, and each buffer gives
+about 10 ps of it at FF, so one of the two would keep about 14 ps of hold
+and gain about 23 ps of setup, still short of the +10 ps target. Of the
+four buffers on ``replay0_ready`` and ``replay1_ready``, three were put in
+at the route stage and ``hold2454`` at the clock stage. Flat hold is short only
 by the target: +1.4 ps at FF from ``u_command_station2.key_q[18]`` into
 ``u_slice2/u_replay.key[18]``.
 
@@ -185,9 +188,13 @@ Next
 
 - Build the partitions with the smaller leaf buffers (above), and the top
   on them.
-- Balance the top's registers against the partitions on global-route
-  parasitics at the route stage, before its hold repair, so that hold is
-  repaired against the routed balance and not the clock stage's estimate.
+- Repair hold at the route stage against a balance closer to the routed
+  one. The global-route parasitics do not give it: read on this build's
+  global route (a trial of a balance there, stopped on a script error
+  before it changed anything), the top's registers came at 418.9 ps on
+  the mean against 386.9 ps routed, the pins of slices 0 and 1 at 217.9
+  and 221.6 ps against 201.3 and 201.5, those of slices 2 and 3 at 181.9
+  and 176.9 against 177.5 and 176.1, and the log's at 207.1 against 187.4.
 - Take out hold buffers whose hold keeps the margin without them, in the
   routed repair and checked on the next extraction.
 - A repeater on each long group wire of the partition branch, so that the

@@ -173,8 +173,9 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   route stage repaired hold on global-route parasitics while slices 0 and 1
   came about 20 ps after the top's registers, then the routed repair
   delayed the top's register tree by 19.6 ps to balance them. The two hold
-  buffers that each of those inputs got at the top take 46 ps at SS and no
-  longer serve hold (+23.9 ps at FF with them), and on the final database
+  buffers that each of those inputs got at the top take 46 ps at SS and
+  leave +23.9 ps of hold at FF, where one of them (about 10 ps at FF) would
+  leave about 14 ps and still cost 23 ps of setup. On the final database
   761 of the top's 853 hold buffers each keep 6 ps of hold without their
   own delay. Route-12's top, which put a BUFx2 beside each partition pin
   after the balance, read -12.4 ps, -2.2 ps and a unit skew of 86.4 ps.
