@@ -196,6 +196,23 @@ Next
   and 221.6 ps against 201.3 and 201.5, those of slices 2 and 3 at 181.9
   and 176.9 against 177.5 and 176.1, and the log's at 207.1 against 187.4.
 - Take out hold buffers whose hold keeps the margin without them, in the
-  routed repair and checked on the next extraction.
+  routed repair and checked on the next extraction. A dry run on the final
+  databases, in a session that saved nothing, took them out one at a time,
+  best first, while the worst hold path through each kept 8 ps at both
+  corners less the buffer's own delay, timing again after each. The moved
+  loads had no extracted wire, and the hold WNS that it left shows what a
+  hold repair would then have to mend:
+
+  ==================  ==========  =======  =====================  ==============
+  database            hold        taken    hold WNS before,       setup WNS
+                      buffers     out      after                  before, after
+  ==================  ==========  =======  =====================  ==============
+  pfu_slice (trial)   739         275      +5.8, +1.3 ps          +20.4, +28.4
+  pfu_log (trial)     574         199      +8.6, -2.9 ps          +7.2, +7.2
+  pfu_top route-13    853         438      +5.5, -0.3 ps          +6.3, +9.4
+  ==================  ==========  =======  =====================  ==============
+
+  The slacks are as that session read them, with both corners loaded from
+  the SS extraction, and differ from the final reports'.
 - A repeater on each long group wire of the partition branch, so that the
   routed branch follows its estimate.
