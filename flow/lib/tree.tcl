@@ -10,6 +10,7 @@ set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step 15.0               ;# ps at ss, a BUFx2 ahead of a gate or leaf
 set clock_memory_lead 60.0                ;# ps at ss ahead of the registers' mean
 set clock_pad_buffer BUFx4_ASAP7_75t_L    ;# a root delay drives the root buffer alone
+set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
@@ -623,7 +624,7 @@ proc report_hold_causes {stage} {
 proc build_clock_stage {} {
   global scan_in scan_out clock_root_buffer clock_buffers clock_gate_min_sinks
   global clock_latency_target clock_latency_tolerance clock_hold_margin
-  global clock_balance_step clock_balance_buffer clock_memory_lead clock_pad_buffer
+  global clock_balance_step clock_balance_buffer clock_memory_lead clock_pad_buffer clock_leaf_buffer
   open_stage place {ss ff}
   read_constraints func
 
@@ -635,6 +636,8 @@ proc build_clock_stage {} {
   set detached [detach_macro_clocks]
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -clk_nets [join [concat clk $large] " "]
+  remove_dummy_loads
+  size_leaf_buffers $clock_leaf_buffer
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   hang_macro_clocks $detached $clock_root_buffer
@@ -675,6 +678,47 @@ proc build_clock_stage {} {
   detailed_placement
   check_placement -verbose
   global_connect
+}
+
+# LEAF BUFFERS
+# The tree builder gives every level a BUFx12. A leaf drives 20 or so
+# registers, and its BUFx12's internal power was 0.6 of the slice's 2.5 mW of
+# clock power (route-12), so leaves get a smaller buffer and the balance
+# below takes up the delay.
+proc size_leaf_buffers {master} {
+  set db [ord::get_db]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [[$iterm getInst] getMaster]
+      if {[$sink isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      $inst swapMaster [$db findMaster $master]
+      incr resized
+    }
+  }
+  puts "clock: $resized leaf buffers resized to $master"
+}
+
+# The tree builder's dummy loads go, since the balance below sets the
+# arrivals itself.
+proc remove_dummy_loads {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkload* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "clock: $removed dummy loads removed"
 }
 
 # GATE SIZES
