@@ -66,6 +66,102 @@ proc slew_miss_pins {target} {
   return $pins
 }
 
+# HOLD BUFFERS WITHOUT A USE
+# The route stage repairs hold on global-route estimates, and the routed
+# balance then moves the arrivals: on route-13's final top 761 of its 853
+# hold buffers each kept 6 ps of hold without their own delay, and the two on
+# each replay ready input cost the flat setup 46 ps at SS. A hold buffer
+# comes out where every path through it keeps the recovery margin at both
+# corners once its own delay is gone, its loads move to its input net, and
+# that net is routed again. The extraction lists them in func, most spare
+# first, each judged with the ones before it taken out in memory; the
+# removal session drops those that shift needs at FF; the repair session
+# judges the rest again once the clock balance is in, and its hold repair
+# mends what the new wires take.
+set recovery_margin 8.0                   ;# ps, at both corners
+set recovery_list $build_dir/reports/route_fix_recovery.txt
+
+# The hold slack in ps that the paths through a hold buffer would keep
+# without its delay, at each loaded corner. In func a load without a timed
+# path gives -1e6, since that buffer serves shift; in shift such a load sets
+# no bound. A session with one corner loaded has no scene names.
+proc hold_spare_ps {name corners {untimed -1e6}} {
+  set inst [[ord::get_db_block] findInst $name]
+  set output [[$inst findITerm Y] getNet]
+  if {[$output getBTerms] ne ""} {
+    return -1e6
+  }
+  set spare 1e6
+  foreach corner $corners {
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      set paths [find_timing_paths -path_delay min -through $load {*}$scene -group_path_count 1]
+      if {![llength $paths]} {
+        set spare [expr {min($spare, $untimed)}]
+        continue
+      }
+      foreach path $paths {
+        set from ""
+        set to ""
+        foreach point [get_property $path points] {
+          set pin [get_full_name [get_property $point pin]]
+          if {$pin eq "$name/A"} { set from [get_property $point arrival] }
+          if {$pin eq "$name/Y"} { set to [get_property $point arrival] }
+        }
+        if {$from eq "" || $to eq ""} {
+          return -1e6
+        }
+        set spare [expr {min($spare, [get_property $path slack] - ($to - $from))}]
+      }
+    }
+  }
+  return $spare
+}
+
+proc remove_hold_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
+}
+
+proc hold_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Names in order, each taken out in memory once it keeps the margin.
+proc recover_in_memory {names corners {untimed -1e6}} {
+  set taken {}
+  foreach name $names {
+    if {[hold_spare_ps $name $corners $untimed] >= $::recovery_margin} {
+      remove_hold_buffer $name
+      lappend taken $name
+    }
+  }
+  return $taken
+}
+
 # FIRST SESSION: PARASITICS AND MISSES
 # The misses are counted with the scan case lifted, as repair sees them.
 if {$::env(ROUTE_FIX_STEP) eq "extract"} {
@@ -93,6 +189,24 @@ if {$::env(ROUTE_FIX_STEP) eq "extract"} {
   set handle [open $build_dir/reports/route_fix_misses.txt w]
   puts $handle $misses
   close $handle
+
+  set spares {}
+  foreach name [hold_buffers] {
+    lappend spares [list [hold_spare_ps $name {ss ff}] $name]
+  }
+  set ordered {}
+  foreach pair [lsort -real -decreasing -index 0 $spares] {
+    if {[lindex $pair 0] >= $recovery_margin} {
+      lappend ordered [lindex $pair 1]
+    }
+  }
+  set taken [recover_in_memory $ordered {ss ff}]
+  set handle [open $recovery_list w]
+  foreach name $taken {
+    puts $handle $name
+  }
+  close $handle
+  puts "route fix: round $round, [llength $taken] of [llength $spares] hold buffers keep the $recovery_margin ps recovery margin in func without their delay, then [figures]"
   exit
 }
 
@@ -146,6 +260,18 @@ if {$::env(ROUTE_FIX_STEP) eq "removal"} {
   set_propagated_clock [all_clocks]
   # OpenSTA leaves recovery and removal out unless asked.
   set ::sta_recovery_removal_checks_enabled 1
+
+  set handle [open $recovery_list]
+  set listed [split [string trim [read $handle]] \n]
+  close $handle
+  set taken [recover_in_memory $listed ff 1e6]
+  set handle [open $recovery_list w]
+  foreach name $taken {
+    puts $handle $name
+  }
+  close $handle
+  puts "route fix: round $round, [llength $taken] of [llength $listed] hold buffers keep the $recovery_margin ps recovery margin in shift at ff too"
+
   set trials 0
   # Names first: the path ends go stale once a buffer goes in.
   set names {}
@@ -705,6 +831,21 @@ foreach line [split [string trim [read $handle]] \n] {
   puts "route fix: $count delay buffers ahead of $name"
 }
 close $handle
+
+# Hold buffers without a use, judged again with the clock balance in.
+set handle [open $recovery_list]
+set listed [split [string trim [read $handle]] \n]
+close $handle
+# The input net loses its wires at once, since a later removal can take
+# that net away.
+set recovered 0
+foreach name $listed {
+  if {[hold_spare_ps $name {ss ff}] >= $recovery_margin} {
+    rip_up [remove_hold_buffer $name]
+    incr recovered
+  }
+}
+puts "route fix: $recovered of [llength $listed] listed hold buffers taken out, then [figures]"
 
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent 5
 
