@@ -1,32 +1,32 @@
 name,figure,value
 pfu_log,bench_entries_per_cycle,0.5
 pfu_log,bench_records_per_cycle,4
-pfu_log,cell_area_um2,755.434
+pfu_log,cell_area_um2,742.005
 pfu_log,core_area_um2,7005.4
 pfu_log,die_area_um2,7371.65
 pfu_log,excepted_endpoints,0
 pfu_log,exceptions,4
-pfu_log,hold_slack_ns,0.00857
+pfu_log,hold_slack_ns,0.008621
 pfu_log,period_ns,1
-pfu_log,power_mw,31.849
-pfu_log,setup_slack_ns,0.041587
+pfu_log,power_mw,31.6384
+pfu_log,setup_slack_ns,0.009058
 pfu_log,synth_cells,3881
 pfu_log,timed_endpoints,5262
-pfu_log,wire_length_um,57535.2
+pfu_log,wire_length_um,58105.7
 pfu_slice,bench_entries_per_cycle,0.5
 pfu_slice,bench_records_per_cycle,4
-pfu_slice,cell_area_um2,3747.35
+pfu_slice,cell_area_um2,3652.46
 pfu_slice,core_area_um2,9706.2
 pfu_slice,die_area_um2,10136.6
 pfu_slice,excepted_endpoints,0
 pfu_slice,exceptions,4
-pfu_slice,hold_slack_ns,0.005576
+pfu_slice,hold_slack_ns,0.005817
 pfu_slice,period_ns,1
-pfu_slice,power_mw,50.1917
-pfu_slice,setup_slack_ns,0.017116
+pfu_slice,power_mw,49.542
+pfu_slice,setup_slack_ns,0.020339
 pfu_slice,synth_cells,14484
 pfu_slice,timed_endpoints,28400
-pfu_slice,wire_length_um,176616
+pfu_slice,wire_length_um,176324
 pfu_top,bench_entries_per_cycle,0.5
 pfu_top,bench_records_per_cycle,4
 pfu_top,cell_area_um2,1319.56
