@@ -398,3 +398,33 @@ tree, no routing).
      - 0
      - 1,320
      - route_13.rst
+   * - route-14
+     - pfu_slice
+     - route-13's leaf-buffer trial build (BUFx6f SLVT leaves, no dummy loads) taken over as the committed layout; 739 hold buffers; whole sign-off PASS, recorded
+     - +20.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,652
+     - route_14.rst
+   * - route-14
+     - pfu_log
+     - route-13's leaf-buffer trial build taken over as the committed layout; 574 hold buffers; whole sign-off PASS, recorded
+     - +9.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 742
+     - route_14.rst
+   * - route-14
+     - pfu_top
+     - rebuilt from the floorplan on the route-14 partitions, with hold buffers taken out in the routed repair where they keep 8 ps without their delay, to GDS; 215 hold buffers, unit register skew 49.4 ps at SS, 233.90 mW; whole sign-off PASS, recorded; flat setup +13.5 ps at SS, flat hold -5.2 ps at FF misses its own check
+     - +43.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,273
+     - route_14.rst

@@ -13,24 +13,27 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 (`pfu_slice`), one hardened log partition (`pfu_log`) and the top
 (`pfu_top`), with 23 SRAMs.
 
-![Routed top level (run route-13): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
+![Routed top level (run route-14): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
 
-**Route 13 (work towards release 1.1, not released).** The partitions' clock
+**Route 14 (work towards release 1.1, not released).** The partitions' clock
 trees are balanced through the clock gates, their memories lead the
 registers by 70 to 99 ps at SS, their scan chains follow the clock tree, and
 the inputs that the top's flops launch count 10 ps of minimum delay
 (`runs/route_11.rst`). A stage after the detailed route delays the early
 registers and repairs hold on the routed, extracted database
-(`flow/lib/route_fix.tcl`, `runs/route_12.rst`). The top's clock stage now
-puts a buffer beside each partition pin and balances to the latency behind
-the pin, and its routed repair can delay the top's register tree
-(`runs/route_13.rst`). On these scripts all three levels give SIGNOFF PASS in
-whole `signoff run --record`s: `pfu_slice` and `pfu_log` on their route-12
-layouts, and `pfu_top` on its route-13 layout built on them. The unit's
-register skew is 46.4 ps at SS against 70, and every own check passes but
-flat timing, which misses setup by 22.6 ps at SS on the replay links into
-slices 0 and 1 (see *Open items*). The release run has not been made on the
-committed scripts, so route-13 is not a release.
+(`flow/lib/route_fix.tcl`, `runs/route_12.rst`). The top's clock stage puts
+a buffer beside each partition pin and balances to the latency behind the
+pin, and its routed repair can delay the top's register tree
+(`runs/route_13.rst`). Route-14 gives the partitions' clock trees BUFx6f
+leaf buffers in SLVT without the tree builder's dummy loads, and the top's
+routed repair takes out hold buffers that keep 8 ps of hold without their
+delay (`runs/route_14.rst`). On these scripts all three levels give SIGNOFF
+PASS in whole `signoff run --record`s on their route-14 layouts. The unit's
+register skew is 49.4 ps at SS against 70, the top has 215 hold buffers and
+draws 233.90 mW, and every own check passes but flat timing, which meets
+setup (+13.5 ps at SS) and misses hold by 5.2 ps at FF on paths that the
+slices launch into the top (see *Open items*). The release run has not been
+made on the committed scripts, so route-14 is not a release.
 
 **Route 10.** Every level gave SIGNOFF PASS in a whole `signoff run` of
 both modes with an empty pending list: `pfu_slice` and `pfu_log` on their
@@ -64,21 +67,21 @@ failing test. The planned starting utilizations give these outlines
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
-| main clock, log | 1.0 GHz at SS | setup +41.6 ps, hold +8.6 ps (FF), routed and extracted, both modes | route-11 layout, route-12 sign-off |
-| main clock, slice | 1.0 GHz at SS | setup +17.1 ps, hold +5.6 ps (FF), routed and extracted, both modes | route-12 sign-off |
-| main clock, top | 1.0 GHz at SS | setup +10.8 ps (SS), hold +5.2 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 24.7 ps at SS against 50 ps | route-13 sign-off |
-| partition clock latency | one target for all partitions | log 208.0 ps, slice 231.1 ps, mean register latency at SS routed (201.9 ps and 209.2 ps behind the clock pin, without the port driver); port skew log 9.5 ps, slice 10.9 ps against 50 ps; at the top every partition's registers 3.1 to 6.4 ps after the top's at SS | route-12 sign-off and views; the top's route fix, route-13 |
+| main clock, log | 1.0 GHz at SS | setup +9.1 ps, hold +8.6 ps (FF), routed and extracted, both modes | route-14 sign-off |
+| main clock, slice | 1.0 GHz at SS | setup +20.3 ps, hold +5.8 ps (FF), routed and extracted, both modes | route-14 sign-off |
+| main clock, top | 1.0 GHz at SS | setup +43.1 ps (SS), hold +5.8 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 24.8 ps at SS against 50 ps | route-14 sign-off |
+| partition clock latency | one target for all partitions | log 219.7 ps, slice 227.7 ps, mean register latency at SS routed (213.6 ps and 195.8 ps behind the clock pin, without the port driver); at the top every partition's registers 1.5 ps before to 3.6 ps after the top's at SS | route-14 views and `make timing-clock`; the top's route fix, route-14 |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | slice 4.6%, log 3.3%, top 4.6%; 3,586 of the whole unit's 80,133 routed cells (4.5%) | `make timing-slvt`, route-13 |
+| SLVT share | at most 25% of cells | slice 3.7%, log 2.4%, top 4.9%; 2,874 of the whole unit's 77,723 routed cells (3.7%) | `make timing-slvt`, route-14 |
 | static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-12 sign-off |
-| static IR drop, top share | 1.5% per rail | worst rail 0.88% (6.19 mV) in the routed top's whole run, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | route-13 sign-off; route-7 early run |
-| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.33 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-13 |
+| static IR drop, top share | 1.5% per rail | worst rail 0.90% (6.32 mV, VSS) on the routed top, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | `make ir-final-pfu_top` and sign-off, route-14; route-7 early run |
+| IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.32 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-14 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | every level's whole run clean (DRC and LVS), the partitions' on route-12 and the top's on route-13 (212 of its 1,058 windows); over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker; route-13's top was not drawn with `--seed` (`runs/drc_windows_route12.txt` for route-12's) | route-12 and route-13 sign-off, `--seed` draws |
-| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; the clock reports pass (slice 34.4 ps, log 12.7 ps, unit 46.4 ps at SS; clock pins within 60 ps at TT); flat timing fails setup by 22.6 ps at SS in func, and hold passes at +1.4 ps at FF (`runs/own_checks_route13.txt`); on route-10 all passed | `make own-checks`, route-13 |
+| DRC and LVS | clean | every level's whole run clean (DRC and LVS) on route-14 (slice 36 of 110 windows, log 36 of 81, top 212 of 1,058); route-14's layouts were not drawn with `--seed`; over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker (`runs/drc_windows_route12.txt`) | route-14 sign-off; route-12 `--seed` draws |
+| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; the clock reports pass (slice 36.1 ps, log 17.1 ps, unit 49.4 ps at SS; clock pins within 60 ps at TT); flat timing passes setup at +13.5 ps at SS and fails hold by 5.2 ps at FF (`runs/own_checks_route14.txt`); on route-10 all passed | `make own-checks`, route-14 |
 
 ### Clock trees and hold buffers (release 1.1 targets)
 
@@ -88,28 +91,30 @@ under route-10's, and ask for flat setup of +10 ps at SS and hold of +5 ps at
 FF, and +5 ps of own hold at FF in each partition. Route-10's figures are
 from `runs/clock_skew_route10.txt` and `runs/hold_power_route10.txt`.
 
-| target | route-10 | route-12 | route-13 | run |
+| target | route-10 | route-13 | route-14 | run |
 |---|---|---|---|---|
-| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps | as route-12 | `make timing-clock`, route-12 (route-11's layout) |
-| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 34.4 ps | as route-12 | `make timing-clock`, route-12 |
-| register skew at SS, flat, 70 ps | 144.6 ps | 86.4 ps, not met | 46.4 ps | `make timing-clock`, route-12 and route-13 |
-| hold buffers, `pfu_log`, at most 452 | 905 | 576, not met | as route-12 | `make hold-power RUN=route-12` |
-| hold buffers, `pfu_slice`, at most 660 | 1,321 | 760, not met | as route-12 | `make hold-power RUN=route-12` |
-| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 967 | 853 | `make hold-power`, route-12 and route-13 |
-| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.85 mW (0.74 mW) | as route-12 | whole sign-off run, route-12 |
-| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 50.19 mW (2.48 mW), not met | as route-12 | whole sign-off run, route-12 |
-| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 236.66 mW (1.41 mW), not met | 236.73 mW (1.48 mW), not met: four slices at 50.19 mW | whole sign-off run, route-12 and route-13 |
-| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.6 ps, log +8.6 ps | as route-12 | whole sign-off runs, route-12 |
-| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | -12.4 ps, -2.2 ps, not met | -22.6 ps, +1.4 ps, not met | `make timing-flat`, route-12 and route-13 |
-| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps, slice 209.2 ps | as route-12 | views, route-12 |
-| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 366.3 to 452.7 ps, 235.4 to 310.5 ps | 386.3 to 432.7 ps, 248.7 to 308.9 ps | `make timing-clock`, route-12 and route-13 |
+| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps (route-12) | 17.1 ps | `make timing-clock` |
+| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 34.4 ps (route-12) | 36.1 ps | `make timing-clock` |
+| register skew at SS, flat, 70 ps | 144.6 ps | 46.4 ps | 49.4 ps | `make timing-clock` |
+| hold buffers, `pfu_log`, at most 452 | 905 | 576 (route-12), not met | 574, not met (392 in a trial) | `make hold-power` |
+| hold buffers, `pfu_slice`, at most 660 | 1,321 | 760 (route-12), not met | 739, not met (533 in a trial) | `make hold-power` |
+| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 853 | 215 | `make hold-power` |
+| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.85 mW (0.74 mW, route-12) | 31.64 mW (0.53 mW) | whole sign-off run |
+| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 50.19 mW (2.48 mW, route-12), not met | 49.54 mW (1.83 mW) | whole sign-off run |
+| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 236.73 mW (1.48 mW), not met | 233.90 mW (1.46 mW) | whole sign-off run |
+| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.6 ps, log +8.6 ps (route-12) | slice +5.8 ps, log +8.6 ps | whole sign-off runs |
+| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | -22.6 ps, +1.4 ps, not met | +13.5 ps, -5.2 ps, hold not met | `make timing-flat` |
+| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps, slice 209.2 ps (route-12) | log 213.6 ps, slice 195.8 ps | views |
+| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 386.3 to 432.7 ps, 248.7 to 308.9 ps | 365.5 to 414.8 ps, 236.0 to 293.1 ps | `make timing-clock` |
 
 The hold buffers by cause, the clock network's power and the hold buffers'
-area and leakage of each level are in `runs/hold_power_route12.txt`
-(route-10: `runs/hold_power_route10.txt`), and the top's route-13 figures
-in `runs/hold_power_route13.txt`. The routed repair and the top's first
-build on the route-12 partitions are in `runs/route_12.rst`, and the top's
-rebuild and each remaining miss's cause in `runs/route_13.rst`.
+area and leakage of each level are in `runs/hold_power_route14.txt`
+(route-10: `runs/hold_power_route10.txt`, route-12:
+`runs/hold_power_route12.txt`, route-13's top:
+`runs/hold_power_route13.txt`). The routed repair and the top's first
+build on the route-12 partitions are in `runs/route_12.rst`, the top's pin
+buffers in `runs/route_13.rst`, and the leaf buffers, the hold-buffer
+recovery and each remaining miss's cause in `runs/route_14.rst`.
 
 Figures that rest on abstract SRAM models, and so are estimates:
 
@@ -123,7 +128,7 @@ Figures that rest on abstract SRAM models, and so are estimates:
   LEF pins (black boxes), and nothing inside them is checked;
 - the top's early IR run models the partitions as current loads at the
   plan's power per area; its whole run takes their power from their own
-  whole runs (49.9 mW a slice, 31.86 mW the log), not from simulated
+  whole runs (49.54 mW a slice, 31.64 mW the log on route-14), not from simulated
   activity at the top.
 
 The sensor is a black box too. Its timing at the top comes from its own
@@ -134,7 +139,7 @@ from its LEF, and its current from the specification's 2.1 mW (3 mA);
 
 ## Layout pictures
 
-The top from run route-13, the slice from route-12 and the log from route-11,
+All three levels from run route-14,
 made by `make picture-pfu_top`, `make picture-pfu_slice` and
 `make picture-pfu_log`.
 
@@ -166,35 +171,33 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   stages were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
   from the incremental build, and the row `timing-flat` in `signoff/pending`
   holds the clean checkout's figure.
-- **Route 13's own checks.** All three levels give SIGNOFF PASS, and every
-  own check passes but flat timing (`runs/route_13.rst`): setup -22.6 ps at
-  SS in func from `replay1_ready` and `replay0_ready` into the trackers of
-  slices 1 and 0, and hold +1.4 ps at FF against the +5 ps target. The
-  route stage repaired hold on global-route parasitics while slices 0 and 1
-  came about 20 ps after the top's registers, then the routed repair
-  delayed the top's register tree by 19.6 ps to balance them. The two hold
-  buffers that each of those inputs got at the top take 46 ps at SS and
-  leave +23.9 ps of hold at FF, where one of them (about 10 ps at FF) would
-  leave about 14 ps and still cost 23 ps of setup. On the final database
-  761 of the top's 853 hold buffers each keep 6 ps of hold without their
-  own delay. Route-12's top, which put a BUFx2 beside each partition pin
-  after the balance, read -12.4 ps, -2.2 ps and a unit skew of 86.4 ps.
-- **Hold buffers.** The top meets its target (967 against 1,055). Four
-  attempts (tree-1, tree-2, route-11 and route-12, in `runs/route_11.rst`
-  and `runs/route_12.rst`) brought the log from 905 to 576 (target 452) and
-  the slice from 1,321 to 760 (target 660). What remains is mostly
-  functional data on the partitions' input ports, where the hold
-  uncertainty, the repair's margin and 5% of the capture clock's latency
-  as derate meet a budget of 10 ps.
-- **Power.** The slice reads 50.19 mW against route-10's 49.90, all of it in
-  the clock network (2.48 against 2.19 mW): route-11's 427 balance buffers
-  take 0.28 mW, and its 132 BUFx12 leaf buffers 1.30 mW. With four slices
-  the top reads 236.73 mW against 235.47. A trial build of both partitions
-  with BUFx6f leaf buffers and without the tree builder's dummy loads, in a
-  checkout of its own, read 49.54 mW for the slice (clock network 1.83 mW)
-  and 31.64 mW for the log, with SIGNOFF PASS on every item but the ones
-  that hold a build to the committed views and records; it is not in these
-  scripts yet (`runs/route_13.rst`).
+- **Route 14's own checks.** All three levels give SIGNOFF PASS, and every
+  own check passes but flat timing (`runs/route_14.rst`), which meets setup
+  at +13.5 ps at SS and misses hold by 5.2 ps at FF on ten paths from the
+  `u_queue.out_entry[*]` registers of slices 0 and 3 into the top's
+  `u_channel.u_station*.skid_data` registers. The slice's Liberty view
+  gives each output one clock-to-output table, which carries the late
+  delay and serves the early path too: `u_slice3/page_record[79]` reads
+  185.7 ps behind the pin at FF in the view and 174.6 ps flat, so the top's
+  own analysis reads +6.7 ps where the flat one reads -5.2 ps. The top's
+  routed repair took out the hold buffers on those paths on the view's
+  figures. A trial that keeps every hold buffer that a partition output
+  reaches kept 482 of the trial top's 685 (`runs/route_14.rst`). Route-13
+  read setup -22.6 ps and hold +1.4 ps.
+- **Hold buffers.** The top meets its target (215 against 1,055). Five
+  attempts (tree-1, tree-2, route-11, route-12 and route-14's leaf buffers,
+  in `runs/route_11.rst`, `runs/route_12.rst` and `runs/route_14.rst`)
+  brought the log from 905 to 574 (target 452) and the slice from 1,321 to
+  739 (target 660). What remains is mostly functional data on the
+  partitions' input ports, where the hold uncertainty, the repair's margin
+  and 5% of the capture clock's latency as derate meet a budget of 10 ps.
+  A trial of the top's hold-buffer recovery in the partitions' routed repair,
+  in a checkout of its own, left the log 392 and the slice 533, with
+  SIGNOFF PASS on every item but the ones that hold a build to the
+  committed views and records; it is not in these scripts yet.
+- **Power.** Every level meets its target on route-14: slice 49.54 mW
+  (clock network 1.83 mW against route-10's 2.19), log 31.64 mW (0.53 mW)
+  and top 233.90 mW (1.46 mW), from the smaller leaf buffers.
 - **Release run.** Route-10 changed the top's `route_fix` stage, its stream
   and the partitions' views script, so the release run of release 1.0
   (`runs/release_1_0.rst`) stands for route-9's top, not route-10's. It has
@@ -202,15 +205,15 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
 - **Flat timing margins.** The compute-unit links have little room: on
   route-10 flat setup read +1.7 ps at SS from `replay0_ready` into slice
   0's tracker, on route-12 -12.4 ps and on route-13 -22.6 ps on the same
-  paths. The slices' budget for those inputs leaves them 370 ps inside, the
-  flat check counts the port from the unit's late mean arrival against the
-  capture flop's early arrival (443.8 against 380.3 ps on route-13's worst
-  path), and the top's hold repair puts buffers on the same inputs.
+  paths, where the top's hold repair had put two buffers on each input.
+  Route-14's recovery took those out and reads +13.5 ps. Flat hold is held
+  by the views' late clock-to-output delay (above).
 - **Clock spread.** On route-10 the slice's registers arrived from 146 to
   246 ps at SS, the log's from 128 to 203 ps and the unit's from 319.4 to
   464.0 ps (`runs/clock_spread.rst`). On route-12 the slice reads 34.4 ps
   and the log 12.7 ps, both under 40, and on route-13 the unit 46.4 ps
-  (386.3 to 432.7 ps), under 70.
+  (386.3 to 432.7 ps), under 70. Route-14 reads 36.1, 17.1 and 49.4 ps
+  (365.5 to 414.8 ps).
 - **DRC windows.** The sign-off deck checks a sample of windows per run, a
   draw that `--seed` changes. Route-12's slice was drawn with seeds 1 to
   25, which covered 87 of its 110 windows with no judged marker; the 23
@@ -220,9 +223,10 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   alone, never drawn; `runs/drc_windows_route11.txt`). The route-12 top was
   drawn with seeds 1 and 2 beside its whole run, 303 of its 1,058 windows,
   with no judged marker; the four further draws that the release asks for
-  are not complete (`runs/drc_windows_route12.txt`). Route-13's top was
-  checked only by its whole run (212 windows, clean); its layout is not the
-  release's, so it was not drawn with `--seed`. On route-10 the top's
+  are not complete (`runs/drc_windows_route12.txt`). Route-13's and
+  route-14's layouts were checked only by their whole runs (route-14: slice
+  36, log 36 and top 212 windows, clean); they are not the release's, so
+  they were not drawn with `--seed`. On route-10 the top's
   whole run and four draws placed 506 windows, 198 of the 552 never drawn
   wholly in the notch (`runs/drc_windows.txt`).
 - Mutant survivors: in the top's draw `log_filter`'s kept-way flag, which
@@ -243,8 +247,9 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   with extracted parasitics loaded.
   The partitions' routed repair (`flow/lib/route_fix.tcl`) repeats the
   legalize, rip-up and detailed-route steps of the top's
-  (`flow/pfu_top/route_fix.tcl`); the top's script was left as it stood
-  while route-12's top was built on it.
+  (`flow/pfu_top/route_fix.tcl`), and the top's hold-buffer removal repeats
+  the tree script's load move; changing the shared scripts rebuilds the
+  partitions, so they were left as they stood while route-14 was built.
 - The partitions rebuild byte-identical databases from a clean checkout
   (route-7 against the release run); their streams differ only in the
   structures' time stamps (KLayout's layout comparison finds them equal).
