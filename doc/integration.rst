@@ -269,34 +269,45 @@ Liberty carries the measured latency at each corner.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion delay (route-10)
+   * - ``clk`` insertion delay (route-14)
      - SS
      - FF
-   * - Port and top registers, mean
-     - 369.0 ps
-     - 246.7 ps
-   * - Partitions' registers, mean of each, at SS
-     - 373.6 to 385.9 ps
+   * - Top registers, mean (final report)
+     - 387.1 ps
+     - 260.8 ps
+   * - Clock pin latency in the block's Liberty view
+     - 377.3 ps
+     - 255.8 ps
+   * - Partitions' registers, mean of each
+     - 385.6 to 390.7 ps
      -
-   * - All sinks, first to last
-     - 319.4 to 464.0 ps
-     - 207.4 to 322.0 ps
-   * - All sinks, mean
-     - 388.1 ps
-     - 258.6 ps
+   * - Registers, first, mean and last
+     - 365.5, 390.6, 414.8 ps
+     - 236.0, 269.2, 293.1 ps
+   * - Memories, first, mean and last
+     - 236.8, 293.4, 320.7 ps
+     - 170.8, 210.5, 231.3 ps
 
 The first row is the routed top's mean arrival over its own registers, from
-which the block's own sign-off counts the port budgets. The partitions'
-figures are each clock pin's arrival plus the latency behind the pin that
-the partition's view states. The last two rows are the flat clock report on
-the routed top over all 29,657 sinks (``make own-checks``). The flat timing
-check counts the budgets from the mean over the registers among them. The
-partitions' clock pins are
-delayed on the routed top so that their registers arrive with or after the
-top's, and flat timing passes with that flat reference at SS and FF in both
-modes, as the block's sign-off does with its own (*Route 10: the top's
-clock balanced on its routed wires*). A chip that balances its tree to
-either mean therefore meets the budgets as one of those two analyses did.
+which the block's own sign-off counts the port budgets, and the second the
+figure that the block's view carries. The partitions' figures are each clock
+pin's arrival plus the latency behind the pin that the partition's view
+states (slice 195.8 ps at SS and 126.2 ps at FF, log 213.6 and 125.2 ps).
+The last two rows are the flat clock report on the routed top over its
+29,618 registers and 39 memories (``make own-checks``); the memories lead
+the registers by design. The flat timing check counts the budgets from the
+mean over the registers.
+
+The insertion is set by the partitions. The top's tree brings ``clk`` to the
+partition pins in 172 to 195 ps at SS routed, over the 457 um outline, and the
+partitions' trees add 196 to 214 ps behind the pin; the top's own registers
+are then delayed by seven register delay buffers to arrive with them. The
+partitions' clock pins are balanced on the routed top so that their
+registers arrive within 2 ps before to 4 ps after the top's. On route-14
+flat setup passes at SS in both modes, and flat hold misses by 5.2 ps at FF
+on paths that the slices launch into the top, which the views' single
+clock-to-output delay hides from the top's own analysis (*Route 14: smaller
+leaf buffers and hold buffers taken out on routed wires*).
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of
