@@ -157,11 +157,20 @@ rule in its recovery (``flow/pfu_top/route_fix.tcl`` there): a hold buffer
 whose fan-in reaches a partition output stays, since the view's hold figure
 there is the late one. Its first extraction found 482 of its 685 hold
 buffers after a partition output, and 64 of the other 203 without a use.
-That build had not finished its routed repair when this record was
-written, and was not signed off.
+Its second and third extractions read setup +0.5 ps and hold +0.5 and
++4.8 ps, with 53 and 4 endpoints under the 5 ps margin, after a register
+delay step and pin steps that its routed balance needed. That build had not
+finished its routed repair when this record was written, and was not
+signed off.
 
-Not run on route-14: a second build of the top from the same inputs, the DRC
-draws with ``--seed`` (the layouts are not the release's), ``make handoff``.
+The top's routed repair was run a second time from the same routed database,
+in a checkout and build folder of its own at the same four threads: its
+rounds printed the same lines, and its ``route_fix.odb`` after round 2 has
+the same MD5 as this build's (``7cbbb90ad8b0a53e61cb6a4bc8782792``).
+
+Not run on route-14: the route stage and the stages after the routed repair
+a second time, the DRC draws with ``--seed`` (the layouts are not the
+release's), ``make handoff``.
 
 Next
 ----

@@ -167,8 +167,9 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   handles' memory addresses, so the hold buffers that followed took other
   database ids in each run. They are now removed in name order, and three
   clock-stage runs and two route-stage runs from one placed top gave
-  byte-identical databases (`runs/top_repeat.rst`); `route_fix` and the later
-  stages were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
+  byte-identical databases (`runs/top_repeat.rst`), and on route-14 two runs
+  of `route_fix` from one routed top gave the same database
+  (`runs/route_14.rst`); the stages after it were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
   from the incremental build, and the row `timing-flat` in `signoff/pending`
   holds the clean checkout's figure.
 - **Route 14's own checks.** All three levels give SIGNOFF PASS, and every
@@ -248,7 +249,7 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   The partitions' routed repair (`flow/lib/route_fix.tcl`) repeats the
   legalize, rip-up and detailed-route steps of the top's
   (`flow/pfu_top/route_fix.tcl`), and the top's hold-buffer removal repeats
-  the tree script's load move; changing the shared scripts rebuilds the
+  the load move of the tree script and of its own clock-step removal; changing the shared scripts rebuilds the
   partitions, so they were left as they stood while route-14 was built.
 - The partitions rebuild byte-identical databases from a clean checkout
   (route-7 against the release run); their streams differ only in the
