@@ -149,7 +149,8 @@ Ports
      - out
      - 1
      - hclk
-     - Level, high while some INT_STATUS bit and its INT_ENABLE bit are both set
+     - Level, high while some INT_STATUS bit and its INT_ENABLE bit are both set,
+       following that level within 3 hclk cycles
 
 The AXI signals that are not ports take fixed values, which the crossbar ties: one
 write ID, AWLEN 0, AWSIZE 5 (32 bytes), AWBURST INCR, WSTRB all ones and WLAST 1.
@@ -221,7 +222,8 @@ on the same page exactly when their keys are equal.
      - Zero
    * - 175:128
      - Timestamp, the count of clk cycles since the log partition left reset, taken
-       in the cycle the entry is built
+       in the cycle the entry is built. It is 0 until the fifth clk rising edge after
+       ``rst_n`` rises, and steps by one at that edge and at every edge after it.
    * - 255:176
      - Zero
 
@@ -344,7 +346,9 @@ AHB-Lite behaviour:
   (``ahb_hreadyout`` low) while the bridge handshake runs. While the clk domain
   runs, a read gets 4 to 6 wait states and a write 5 to 6 after an idle cycle. A
   transfer whose address phase overlaps the data phase of the one before it gets
-  up to 7. Every transfer ends within 16 hclk cycles.
+  up to 7, and up to 8 where hclk's rising edges coincide with clk's. These
+  figures count each synchronizer as two edges of its clock. Every transfer ends
+  within 16 hclk cycles.
 - While the clk domain is in reset, every such transfer ends with ERROR.
 - Unmapped offsets read 0 and ignore writes, with OKAY. Writes to read-only
   registers are ignored, with OKAY. Unused bits read 0.
@@ -458,8 +462,9 @@ Register notes:
 - INT_STATUS.AXI_ERROR is set when the writer's error becomes active. Writing 1 to
   it also asks the writer to resume, and a request made while no error is active
   is ignored. STATUS.AXI_ERROR falls only when the writer takes the request, once
-  every outstanding response is back. ERR_RESP keeps the response of the latest
-  failed write until the next error or ``rst_n``.
+  every outstanding response is back. ERR_RESP holds the response that made the
+  error active, until the next error or ``rst_n``. Failed responses collected
+  while it is active change neither ERR_RESP nor INT_STATUS.AXI_ERROR.
 - A CMD write while a command is busy is dropped and sets CMD_DROPPED. The running
   command and the CMD read value are unaffected. A command launched before the
   sweeps after ``rst_n`` have ended starts when they end.

@@ -190,6 +190,8 @@ The message model leaves out the following.
 - Arbiter fairness. Any waiting station may be granted, which includes round-robin.
 - The arbiter's output station, which is one more FIFO place.
 - Timing. The model orders events and does not count cycles.
+- The wait for the last replay record. A slice's part of a command ends with its
+  walk, before the slice's last replay record has been taken.
 
 Pipeline model
 --------------
@@ -301,8 +303,9 @@ models check the choice.
 #. A slice's walk starts after its marker has been pushed, as the plan orders it.
    A full queue therefore delays the walk, and a command's end can need
    fault-buffer space (MSG-5).
-#. CMD_DONE may be set while the last replay record of a walk still waits on its
-   link, as the interface specification states. With that rule the deadlock of a
+#. CMD_DONE is set only once every replay record of the command has been accepted
+   on its link, as the interface specification states. The message model ends a
+   slice's part of a command with its walk, so in the model the deadlock of a
    replay ready that waits for fault ready needs two units on one link at our
    sizes (MSG-3).
 #. To tear an address space down, the driver stops its units so that none still
@@ -389,7 +392,8 @@ DR-7). The model fails with "filter write overwrites a valid way".
 #. Log a page S of the filter set and leave it uncommanded, so one way is taken.
 #. Units 0 and 4 fault on R and P in the same cycle, so that the two messages
    reach the log one slot apart.
-#. Unit 8 then faults on R and on P. Expect exactly one entry each for R and P.
+#. Unit 8 then faults on R and on P. S and R fill the set, so P is logged without
+   insertion and unit 8's P is logged again. Expect one entry for R and two for P.
    Under the earlier rule P overwrites R's way and R is logged a second time.
 
 **MSG-3.** Replay ready waiting for fault ready (``REPLAY_READY_INDEPENDENT``, two
@@ -398,7 +402,8 @@ units on one link). The model deadlocks.
 #. Unit 1 faults on P and unit 0 on Q, both accepted in slice 0. Read P's entry.
 #. Cancel P. While slice 0 walks, unit 1 offers a fault on R, which the slice
    refuses, and keeps it valid. The cancel for unit 1 leaves on ``replay0``, and
-   CMD_DONE may set while it still waits there.
+   in the model the slice's part ends while it still waits there. CMD_DONE is set
+   only once it has been accepted.
 #. Read Q's entry and replay Q. The replay for unit 0 leaves behind unit 1's
    cancel.
 #. With replay ready held high throughout, expect both records, two CMD_DONE

@@ -257,7 +257,9 @@ Top
   the log and waits for it to finish. It then sends the command to the four slices
   on one shared bus along the channel, with a station and a valid and done per
   slice, and waits for all four done pulses and all four markers at the log. A
-  command written while one is busy is dropped and flagged.
+  command written while one is busy is dropped and flagged. ``cmd_valid`` is high
+  for one cycle per command, with ``cmd_cancel``, ``cmd_by_asid`` and ``cmd_key``
+  valid in that cycle.
 - The AHB-Lite slave runs on hclk. The register bridge crosses to clk with a
   four-phase request and acknowledge through two-flop synchronizers, with address,
   data and direction held stable. The held address, write data and direction
