@@ -17,6 +17,7 @@ ci: ci-function ci-flow ci-views ci-top ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/pfu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CORES)
+	$(MAKE) --no-print-directory reset-skew
 
 ci-flow: place-pfu_slice place-pfu_log
 	flow/checks/floorplan_check.sh pfu_slice
@@ -65,6 +66,7 @@ OWN_CHECKS := \
   "flow/checks/top_floorplan.sh build/pfu_top/final.odb" \
   "$(MAKE) --no-print-directory ir-final-pfu_top" \
   "$(MAKE) --no-print-directory fourstate" \
+  "$(MAKE) --no-print-directory reset-skew" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory timing-slvt" \
   "$(MAKE) --no-print-directory timing-clock" \

@@ -146,7 +146,7 @@ or last ports, and the crossbar ties those signals.
   The unit has no BID input and counts each response against its oldest
   outstanding write.
 - Every write must get exactly one response. PUT and the staged entries move by
-  one per response, and an error clear or a pointer reload while FB_ENABLE is 0
+  one per response, and an error clear, or the reload of PUT after the buffer moves,
   waits until no write is outstanding.
 - PUT moves on each OKAY or EXOKAY, and the driver reads the entries below PUT.
   A response must therefore not return before its write is visible to the
@@ -371,7 +371,7 @@ stopped the block's outputs keep their values.
        valid bits in their memories.
    * - ``hresetn``
      - hclk
-     - Used directly by the AHB slave
+     - Registered once in the top, and the AHB slave resets from that register
      - The slave's transfer state and its request to the clk side. The registers,
        the clk domain and ``irq`` run on.
 

@@ -326,10 +326,13 @@ empty when PUT equals GET.
   outstanding response is back, the error is cleared, the issue pointer returns to
   PUT and the writer writes again from the failed entry. The later entries are
   written again as well, so each slot up to PUT holds its own entry.
-- While FB_ENABLE is 0 nothing new is issued and outstanding writes complete. In
-  every cycle in which FB_ENABLE is 0 and no write is outstanding, PUT and the issue
-  pointer are loaded with GET, so the buffer reads empty, and a pending error clear
-  is taken.
+- While FB_ENABLE is 0 nothing new is issued and outstanding writes complete, PUT
+  advancing on each OKAY as above, so every answered entry stays between GET and
+  PUT. In every cycle in which no write is outstanding a pending error clear is
+  taken. A write that changes FB_BASE or FB_SIZE while FB_ENABLE is 0 moves the
+  buffer: from then until FB_ENABLE is set, in every cycle in which no write is
+  outstanding, PUT and the issue pointer are loaded with GET, so the moved buffer
+  reads empty. Without such a change PUT and the issue pointer keep their values.
 - Staged entries are never lost. When the 64 staging entries are full, the log
   stops taking messages, the slices' queues fill and their fault links stop.
 
@@ -545,7 +548,9 @@ Resets
 
 ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Either may be
 asserted alone or together with the other, at any time and for any longer time.
-Each is asserted at once and released through a two-flop synchronizer.
+Each is released through a two-flop synchronizer. The domain's logic takes the
+reset from one register behind it, which samples an assertion at the first edge of
+its clock after the pin falls, so every flop sees the assertion at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -590,18 +595,20 @@ Each is asserted at once and released through a two-flop synchronizer.
 - An AHB transfer in progress is abandoned together with its response. A register
   write whose request has not reached the clk side is lost and never partly done.
   One that has reached it is done whole.
-- From the first hclk rising edge after ``hresetn`` falls until the reset ends,
-  ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, except in the response to a
-  transfer sampled in the reset. An ERROR whose first cycle is under way when
-  ``hresetn`` falls is cut there. Its second cycle never follows, and the master,
-  which drives IDLE in reset, must not wait for it. A transfer sampled in the reset
-  ends with ERROR and has no effect.
+- The slave runs on at the first hclk rising edge after ``hresetn`` falls. From the
+  second until the reset ends, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
+  except in the response to a transfer sampled in the reset. An ERROR whose first
+  cycle is under way at the second edge is cut there. Its second cycle never
+  follows, and the master, which drives IDLE in reset, must not wait for it. A
+  transfer sampled in the reset ends with ERROR and has no effect.
 - The reset ends at the second hclk rising edge after ``hresetn`` rises, so a
   transfer sampled at the first or second edge ends with ERROR.
 - A transfer sampled from the third edge on completes normally. It gets wait
   states until the bridge's acknowledge reads low.
 - ``irq`` follows the clk-side interrupt level through its synchronizer and does not
   depend on ``hresetn``.
+- With ``hresetn`` low from power-up, ``ahb_hreadyout`` is high from the second
+  hclk rising edge and ``ahb_hresp`` is OKAY from the third.
 
 Both together:
 
@@ -689,5 +696,7 @@ Driver sequence
    cancelled.
 #. To move or resize the buffer, clear FB_ENABLE and wait until every write already
    issued has been answered, for at least the crossbar's longest write-response
-   time, since the unit gives no idle flag. Then write FB_BASE, FB_SIZE and FB_GET
-   and set FB_ENABLE again.
+   time, since the unit gives no idle flag. Then read FB_PUT and the entries from
+   GET up to it, write FB_BASE, FB_SIZE and FB_GET, and set FB_ENABLE again. The
+   new FB_BASE or FB_SIZE must differ from the old, or the buffer has not moved and
+   PUT keeps its value.

@@ -7,7 +7,7 @@ written from the interface specification. Its reference model
 replay order and every outcome from the accepted faults and the driver's
 commands. Bus models drive the four fault links, the replay links, the AXI slave
 with its memory image and the AHB-Lite master. The bench reaches nothing inside
-the design. The partitions are tested where they stand.
+the design, except in the build for ``make reset-skew`` (below). The partitions are tested where they stand.
 
 Bench runs
 ----------
@@ -48,7 +48,10 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
      - DR-2, R2-3
    * - ``+test=axi_error``
      - Ready patterns, SLVERR and DECERR with later writes outstanding, EXOKAY,
-       errors on rewritten beats.
+       errors on rewritten beats. FB_ENABLE cleared and set again around five
+       outstanding writes, which must stay below FB_PUT with the next write in
+       the slot after them, and a move after six writes answered with FB_ENABLE
+       at 0, which FB_PUT must show and the driver must read first.
      - R2-1, DR-2
    * - ``+test=ahb``
      - Register map, wait states, ERROR for other sizes and during the clk reset,
@@ -59,11 +62,18 @@ driver, that no write lands between GET and PUT, and that the entries, counters,
        running and with a command written during the sweeps.
      - DR-4, R2-5
    * - ``+test=reset_bridge``
-     - Each reset alone and both together in every cycle of a bridge write and
+     - ``hresetn`` falling 50 ps before the edge that takes the data of an
+       FB_SIZE write behind CTRL = 1, and before the edges that sample reads
+       behind an INT_STATUS clear and a CMD write. FB_SIZE must read its old
+       value or the new one, and neither earlier write may run again. Then each
+       reset alone and both together in every cycle of a bridge write and
        read, from a random start. Then ``hresetn`` falls at eight phases of the
        first cycle of an ERROR, with the master reset too. The slave must drive
-       ``ahb_hreadyout`` high with OKAY from the first edge in the reset, and
-       the first read after it must complete with 4 to 6 wait states.
+       ``ahb_hreadyout`` high with OKAY from the second edge in the reset, and
+       the first read after it must complete with 4 to 6 wait states. Built
+       with ``+define+PFU_RESET_SKEW``, the bench splits the slave's reset at an
+       edge that it reaches straight from the pin: flops run on, held-value
+       gates close.
      - DR-5
    * - ``+test=filter``
      - Two pages of one filter set from two slices at offsets of -4 to +4
@@ -171,11 +181,19 @@ Design faults found
   slave's own hreadyout of the first ERROR cycle, which the reset branch took as
   a bus waiting on an ERROR sampled in reset, so it gave the second cycle. The
   slave now keeps a flag for an ERROR sampled in reset and finishes only that
-  one. The case still fails on a copy of the RTL with the slave as it was.
+  one. Since the slave takes its reset from a register, a copy of the RTL with
+  the slave as it was passes the case: the fault no longer shows at the ports.
 
 Other checks
 ------------
 
+- ``make reset-skew`` builds the bench with ``+define+PFU_RESET_SKEW`` and runs
+  ``+test=reset_bridge``. Where the slave's reset falls within 50 ps before an
+  hclk edge, so that it comes straight from the pin, the bench splits that edge:
+  the slave's flops run on while its held-value gates close. The run fails on a
+  copy of the RTL with the slave's reset taken from the pin's synchronizer
+  output (cycle 281, FB_SIZE left at 00000001 by a write of 00000400), and on
+  the RTL it skews no edge and passes. ``make ci`` runs it.
 - ``make fourstate`` runs the top in Icarus from unknown inputs and memories
   through both resets and a short legal sequence, and fails on any unknown
   control output. It fails on a copy of the RTL with one valid register's reset

@@ -92,6 +92,7 @@ package pfu_ref_pkg;
     int         fb_issue;
     bit         fb_enabled;
     bit         fb_changing;           // CTRL write in flight
+    bit         fb_moved;              // FB_BASE or FB_SIZE changed with ENABLE 0
     longint     disable_cycle;
     bit         err_active;
     bit [1:0]   err_resp;
@@ -170,6 +171,7 @@ package pfu_ref_pkg;
       fb_issue = 0;
       fb_enabled = 0;
       fb_changing = 0;
+      fb_moved = 0;
       err_active = 0;
       err_resp = 0;
       err_clear_pending = 0;
@@ -476,14 +478,18 @@ package pfu_ref_pkg;
     endfunction
 
     // FAULT BUFFER
+    // Called once the driver has written FB_BASE, FB_SIZE and FB_GET with ENABLE at 0. A new base or size moves
+    // the buffer, which then reads empty; otherwise PUT and the issue pointer keep their values.
     function void fb_program(longint base, int size, int get);
+      if (base != fb_base || size != fb_size) begin
+        fb_moved = 1;
+        slot_valid.delete();
+        slot_data.delete();
+      end
       fb_base = base;
       fb_size = size;
       fb_get = get;
-      fb_put = get;
-      fb_issue = get;
-      slot_valid.delete();
-      slot_data.delete();
+      disabled_idle();
     endfunction
 
     function void fb_enable_start(bit enable);
@@ -493,19 +499,18 @@ package pfu_ref_pkg;
     function void fb_enable_done(bit enable);
       fb_changing = 0;
       fb_enabled = enable;
-      if (!enable)
+      if (enable)
+        fb_moved = 0;
+      else
         disable_cycle = cycle;
       disabled_idle();
     endfunction
 
+    // A moved buffer follows GET while ENABLE is 0 and nothing is outstanding.
     function void disabled_idle();
-      if (!fb_enabled && !fb_changing && issued_unanswered == 0) begin
+      if (!fb_enabled && !fb_changing && fb_moved && issued_unanswered == 0) begin
         fb_put = fb_get;
         fb_issue = fb_get;
-        if (err_clear_pending) begin
-          err_clear_pending = 0;
-          err_active = 0;
-        end
       end
     endfunction
 

@@ -51,9 +51,11 @@ module log_axi_writer (
   reg         read_pending;
   reg         response;
   reg  [1:0]  response_code;
+  reg         moved;        // FB_BASE or FB_SIZE changed while ENABLE was 0
 
   wire        size_ok;
   wire        outstanding_zero;
+  wire        moving;
   wire        reload;
   wire        resume;
   wire        accepted;
@@ -88,10 +90,25 @@ module log_axi_writer (
       enable <= fb_enable;
   end
 
+  // MOVE
+  // A change of FB_BASE or FB_SIZE while ENABLE is 0 moves the buffer. PUT and the issue
+  // pointer then follow GET in every cycle with nothing outstanding, until ENABLE is set
+  // again. Without a move they keep their values, so every answered entry stays below PUT.
+  assign moving = (fb_base != base) | (fb_size != size);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      moved <= 1'b0;
+    else if (enable)
+      moved <= 1'b0;
+    else if (moving)
+      moved <= 1'b1;
+  end
+
   // CONDITIONS
   assign size_ok = |size[19:1];
   assign outstanding_zero = (outstanding == 7'd0) & ~advanced;
-  assign reload = ~enable & outstanding_zero & ~response;
+  assign reload = ~enable & moved & outstanding_zero & ~response;
   assign resume = err_active & clear_pending & outstanding_zero & ~response;
   assign accepted = response & ~response_code[1] & ~err_active;
   assign failed = response & response_code[1] & ~err_active;

@@ -1,5 +1,7 @@
-// Reset synchronizer, asserted at once and released after two clock edges.
-module reset_sync (
+// Reset synchronizer, asserted at once and released after STAGES clock edges.
+module reset_sync #(
+  parameter STAGES = 2
+) (
   input  clk,
   input  arst_n,
   input  test_mode,
@@ -8,6 +10,7 @@ module reset_sync (
 
   reg stage1;
   reg stage2;
+  wire released;
 
   always @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -19,8 +22,10 @@ module reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin, since these two flops are not on a chain. The pin also gates the
+  assign released = (STAGES == 1) ? stage1 : stage2;
+
+  // Scan takes the reset straight from the pin, since these flops are not on a chain. The pin also gates the
   // output, so a reset held low from the start acts at once even though no falling edge reaches the stages.
-  assign rst_n = test_mode ? arst_n : (arst_n & stage2);
+  assign rst_n = test_mode ? arst_n : (arst_n & released);
 
 endmodule

@@ -11,9 +11,11 @@ module top_reset_control (
 );
 
   wire clk_rst_synced_n;
+  wire hclk_rst_synced_n;
   wire clk_pin_up;
   wire clk_up_synced;
   reg  clk_rst_q;
+  reg  hclk_rst_q;
   reg  clk_down_q;
 
   // CLK DOMAIN
@@ -29,12 +31,21 @@ module top_reset_control (
   end
 
   // HCLK DOMAIN
-  reset_sync u_hclk_reset (
+  // Every flop and gate enable of the AHB slave takes one registered copy of the reset, so all of
+  // them see its assertion at the same hclk edge. That register is the synchronizer's second stage,
+  // which keeps the release two hclk edges after the pin.
+  reset_sync #(
+    .STAGES(1)
+  ) u_hclk_reset (
     .clk      (hclk),
     .arst_n   (hresetn),
     .test_mode(test_mode),
-    .rst_n    (hclk_rst_n)
+    .rst_n    (hclk_rst_synced_n)
   );
+
+  always @(posedge hclk) begin
+    hclk_rst_q <= hclk_rst_synced_n;
+  end
 
   // CLK DOMAIN STATE SEEN FROM HCLK
   // The pin path asserts at once; the return path holds the indication until the clk domain has left reset.
@@ -56,6 +67,7 @@ module top_reset_control (
   end
 
   assign clk_rst_n = clk_rst_q;
+  assign hclk_rst_n = hclk_rst_q;
   assign clk_domain_down = clk_down_q;
 
 endmodule

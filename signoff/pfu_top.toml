@@ -125,9 +125,9 @@ reason = "held while the acknowledge is high; the slave loads hrdata only after 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_control.u_hclk_reset.stage1_reg", "u_reset_control.u_hclk_reset.stage2_reg"]
+to = ["u_reset_control.u_hclk_reset.stage1_reg"]
 modes = ["func"]
-reason = "hclk reset synchroniser: asserted with the pin, released after two hclk edges"
+reason = "first stage of the hclk reset synchroniser, cleared with the pin; the register behind it is the second stage"
 
 [[crossing]]
 scheme = "reset"
@@ -146,9 +146,9 @@ reason = "each synchroniser's output is the pin ANDed with its last stage, so th
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb_slave.error_in_reset_reg", "u_ahb_slave.hreadyout_q_reg", "u_ahb_slave.hresp_q_reg", "u_ahb_slave.request_q_reg", "u_ahb_slave.state[*]_reg", "u_ahb_slave.u_address_gate.u_icg.ENA", "u_ahb_slave.u_wdata_gate.u_icg.ENA"]
+to = ["u_reset_control.hclk_rst_q_reg"]
 modes = ["func"]
-reason = "the slave's reset is the pin ANDed with the hclk synchroniser's last stage, so it asserts at once and releases on hclk; a flop may take the asserting edge one cycle late, and the reset stays asserted until the release"
+reason = "the register behind the hclk synchroniser samples the pin ANDed with the first stage: it releases as the second stage, and takes an assertion at the next hclk edge, or one edge later if it resolves late; every flop and clock-gate enable of the AHB slave takes its output, so all of them see one assertion edge"
 
 # HAND-OFF CONSTRAINTS
 # The committed SDC equals the copy that make handoff writes, generator line

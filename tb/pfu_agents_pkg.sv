@@ -105,6 +105,7 @@ package pfu_agents_pkg;
     longint    address_clk;            // clk count at that edge
     longint    end_clk;
     real       address_time;
+    real       drive_time;             // edge that put its address on the bus
     bit        behind;                 // address phase overlapped a data phase of this slave
   endclass
 
@@ -114,6 +115,7 @@ package pfu_agents_pkg;
   real        hresetn_fall_time;
   real        rst_fall_time;
   real        rst_rise_time;
+  int         skew_edges;              // hclk edges taken with the slave's reset skewed
 
   ahb_transfer ahb_queue[$];
 

@@ -108,6 +108,7 @@ module pfu_ahb_master (
         // NEXT ADDRESS PHASE
         if (ahb_queue.size() > 0) begin
           address_phase = ahb_queue.pop_front();
+          address_phase.drive_time = $realtime;
           address_phase.behind = data_phase != null && data_phase.select;
           hsel <= address_phase.select;
           haddr <= address_phase.address;

@@ -195,10 +195,15 @@ package pfu_runs_pkg;
       model.fb_enable_done(enable);
     endtask
 
-    task fb_setup(longint base, int size);
+    // ENABLE off, every issued write answered, then the entries up to FB_PUT read before anything moves.
+    task fb_stop();
       fb_enable(0);
       while (axi_in_flight > 0 || model.issued_unanswered > 0)
         hwait(4);
+      driver_service();
+    endtask
+
+    task fb_move(longint base, int size);
       reg_write(REG_BASE_LO, base[31:0]);
       reg_write(REG_BASE_HI, {16'h0, base[47:32]});
       reg_write(REG_SIZE, size);
@@ -209,6 +214,11 @@ package pfu_runs_pkg;
       model.fb_program(base, size, 0);
       hwait(8);
       fb_enable(1);
+    endtask
+
+    task fb_setup(longint base, int size);
+      fb_stop();
+      fb_move(base, size);
     endtask
 
     task handle_entry(bit [255:0] data);
@@ -1271,10 +1281,11 @@ package pfu_runs_pkg;
 
       // SIZE BELOW 2 issues nothing
       for (int size = 0; size < 2; size++) begin
-        fb_enable(0);
+        fb_stop();
         reg_write(REG_SIZE, size);
         reg_write(REG_GET, 0);
         drv_size = size;
+        drv_get = 0;
         model.fb_program(drv_base, size, 0);
         fb_enable(1);
         earlier = aw_count;
@@ -1397,10 +1408,128 @@ package pfu_runs_pkg;
         report($sformatf("FB_PUT %0d with ENABLE low, GET is %0d", value, drv_get));
       fb_enable(1);
       quiesce();
-      // Entries that completed with ENABLE low left the buffer unread, so their pages are cancelled.
-      model.check_settled(0);
+      // Entries answered with ENABLE low stay between GET and PUT, so every page has reached the driver.
+      model.check_settled(1);
       driver_command(1, 1, make_key(16'h0035, 0));
       checkpoint("enable");
+
+      // ENABLE OFF AND ON WITH WRITES OUTSTANDING
+      // Five writes are outstanding when ENABLE clears, and the last response lands before it is set again. With no
+      // move PUT goes on counting, so the five stay between GET and PUT and the next write takes the slot after them.
+      begin
+        bit [60:0] pages [$];
+        bit [60:0] next_page;
+        bit        listed [bit [60:0]];
+        bit [31:0] put;
+        int        first_slot;
+
+        set_axi(100, 100, 60, 60);
+        first_slot = model.fb_put;
+        earlier = aw_count;
+        for (int i = 0; i < 5; i++) begin
+          pages.push_back(key_in_sets(16'h0037));
+          listed[pages[i]] = 1;
+          send(i % SLICES, fault(i % SLICES, pages[i]));
+        end
+        start = cycle;
+        while (aw_count < earlier + 5 && cycle - start < 2000)
+          @(clk_rise);
+        fb_enable(0);
+        if (aw_count != earlier + 5 || model.issued_unanswered != 5)
+          report($sformatf("%0d writes issued, %0d outstanding when ENABLE cleared, the case needs 5 and 5",
+                           aw_count - earlier, model.issued_unanswered));
+
+        cwait(b_latency_max + 20);
+        if (axi_in_flight != 0)
+          report("writes still outstanding past the longest response time");
+        fb_enable(1);
+        reg_read(REG_PUT, put);
+        if (put != (first_slot + 5) % drv_size)
+          report($sformatf("FB_PUT reads %0d after ENABLE was cleared and set again around five answers, expected %0d",
+                           put, (first_slot + 5) % drv_size));
+
+        next_page = key_in_sets(16'h0037);
+        send(0, fault(0, next_page));
+        start = cycle;
+        while (model.fb_put != (first_slot + 6) % drv_size && cycle - start < 2000)
+          @(clk_rise);
+        for (int i = 0; i < 6; i++) begin
+          longint    address = (drv_base >> 5) + (first_slot + i) % drv_size;
+          bit [60:0] found = memory.exists(address) ? memory[address][60:0] : '0;
+          string     wanted = (i < 5) ? "one of the five pages answered with ENABLE 0" : "the page faulted after them";
+          if (i < 5 ? !listed.exists(found) : found != next_page)
+            report($sformatf("slot %0d holds %s, expected %s", (first_slot + i) % drv_size, model.key_text(found),
+                             wanted));
+        end
+        set_axi(100, 100, 1, 4);
+        quiesce();
+        pages.push_back(next_page);
+        foreach (pages[i])
+          if (drv_seen[pages[i]] != 1)
+            report($sformatf("%s reached the driver %0d times", model.key_text(pages[i]), drv_seen[pages[i]]));
+        checkpoint("enable off and on");
+        driver_command(1, 1, make_key(16'h0037, 0));
+      end
+
+      // MOVE WITH WRITES OUTSTANDING
+      // The driver's move against six writes that are all outstanding when ENABLE clears. It waits out the longest
+      // response time, must find all six below FB_PUT, reads them, and only then moves the buffer.
+      begin
+        longint    moved_base = 48'h0000_0620_0000;
+        bit [60:0] pages [$];
+        bit [60:0] later [$];
+        bit        landed;
+        bit [31:0] put;
+
+        fb_setup(48'h0000_0610_0000, 64);
+        reg_write(REG_INT_ENABLE, 32'h1F);
+        set_axi(100, 100, 60, 60);
+        earlier = aw_count;
+        for (int i = 0; i < 6; i++) begin
+          pages.push_back(key_in_sets(16'h0038));
+          send(i % SLICES, fault(i % SLICES, pages[i]));
+        end
+        start = cycle;
+        while (aw_count < earlier + 6 && cycle - start < 2000)
+          @(clk_rise);
+        reg_read(REG_PUT, put);
+        fb_enable(0);
+        if (aw_count != earlier + 6 || model.issued_unanswered != 6 || put != 0)
+          report($sformatf("%0d writes issued, %0d outstanding and FB_PUT %0d when ENABLE cleared, %s",
+                           aw_count - earlier, model.issued_unanswered, put, "the case needs 6, 6 and 0"));
+
+        cwait(b_latency_max + 20);
+        if (axi_in_flight != 0)
+          report("writes still outstanding past the longest response time");
+        reg_read(REG_PUT, put);
+        if (put != 6)
+          report($sformatf("FB_PUT reads %0d once six writes were answered with ENABLE 0, expected 6", put));
+        driver_service();
+        foreach (pages[i])
+          if (drv_seen[pages[i]] != 1)
+            report($sformatf("%s, answered with ENABLE 0, reached the driver %0d times before the move",
+                             model.key_text(pages[i]), drv_seen[pages[i]]));
+
+        fb_move(moved_base, 32);
+        set_axi(100, 100, 1, 4);
+        for (int n = 0; n < SLICES; n++) begin
+          later.push_back(key_in_sets(16'h0038));
+          send(n, fault(n, later[n]));
+        end
+        wait_accepted();
+        quiesce();
+        landed = 0;
+        foreach (later[i])
+          landed |= memory.exists(moved_base >> 5) && memory[moved_base >> 5][60:0] == later[i];
+        if (!landed)
+          report("no fault after the move landed in slot 0 of the moved buffer");
+        foreach (later[i])
+          if (drv_seen[later[i]] != 1)
+            report($sformatf("%s, faulted after the move, reached the driver %0d times", model.key_text(later[i]),
+                             drv_seen[later[i]]));
+        checkpoint("move with writes outstanding");
+        driver_command(1, 1, make_key(16'h0038, 0));
+      end
       final_cleanup();
     endtask
 
@@ -1665,6 +1794,8 @@ package pfu_runs_pkg;
           wait_links_up();
         end
       end
+      // rst_n emptied the buffer registers, so the driver has nothing to read before it programs them.
+      drv_size = 0;
       fb_setup(48'h0000_0700_0000, 64);
       final_cleanup();
     endtask
@@ -2346,6 +2477,7 @@ package pfu_runs_pkg;
       finish_transfer(probe);
       read_cycles = int'(probe.end_cycle - probe.address_cycle);
       $display("[%0t] bridge write %0d hclk cycles, read %0d", $realtime, write_cycles, read_cycles);
+      reset_skew();
 
       for (int kind = 0; kind < 3; kind++)
         for (int write = 0; write < 2; write++)
@@ -2409,11 +2541,111 @@ package pfu_runs_pkg;
       check_counters();
     endtask
 
+    // hresetn JUST BEFORE A SLAVE EDGE
+    // hresetn falls SKEW_LEAD before the edge at which the slave takes a write's data, then before the edge that
+    // samples a read's address. Whichever way the slave takes that edge, the clk side does the cut write whole or
+    // not at all, and never runs the transfer before the read again or the read with a stale address.
+    localparam real SKEW_LEAD = 0.05;
+
+    task cut_before(real edge_time);
+      #(edge_time - SKEW_LEAD - $realtime);
+      hresetn_drive = 1'b0;
+      #((HCLK_RESET_MIN + 1) * hclk_period);
+      hresetn_drive = 1'b1;
+      hwait(6);
+    endtask
+
+    task cut_read(string previous);
+      ahb_transfer read = new;
+      start_transfer(read, 0, REG_ID, 0);
+      while (read.drive_time == 0.0)
+        #(0.01);
+      cut_before(read.drive_time + hclk_period);
+      finish_transfer(read);
+      if (!read.aborted || read.address_time != 0.0)
+        report($sformatf("read after %s was not cut at its address edge", previous));
+    endtask
+
+    task reset_skew();
+      ahb_transfer cut = new;
+      bit [31:0]   value;
+      bit [31:0]   size_after;
+      bit [60:0]   key;
+      longint      entries;
+      longint      start;
+      int          emulated = skew_edges;
+
+      // WRITE CUT AT ITS DATA EDGE
+      // The held data still holds the CTRL write's 00000001. No page is waiting, so nothing is issued.
+      reg_write(REG_CTRL, 32'h1);
+      start_transfer(cut, 1, REG_SIZE, 32'h400);
+      while (cut.address_time == 0.0 && !cut.done)
+        #(0.01);
+      cut_before(cut.address_time + hclk_period);
+      finish_transfer(cut);
+      if (!cut.aborted)
+        report("write of FB_SIZE was not cut at its data edge");
+      reg_read(REG_SIZE, size_after);
+      if (size_after != 32'h0 && size_after != 32'h400)
+        report($sformatf("write of 00000400 to FB_SIZE cut by hresetn %0.3f ns before its data edge left FB_SIZE %08h",
+                         SKEW_LEAD, size_after));
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_SIZE, 32'h0);
+
+      // READ AFTER AN INT_STATUS CLEAR
+      // A new entry sets ENTRY_WRITTEN again after the clear, so a second run of the clear leaves it 0.
+      fb_setup(48'h0000_0E00_0000, 64);
+      send(0, fault(0, key_in_sets(16'h0090)));
+      wait_accepted();
+      quiesce();
+      reg_expect(REG_INT_STATUS, {27'h0, INT_ENTRY}, {27'h0, INT_ENTRY});
+      reg_write(REG_INT_STATUS, {27'h0, INT_ENTRY});
+      entries = model.count_entries;
+      send(1, fault(1, key_in_sets(16'h0090)));
+      start = cycle;
+      while (model.count_entries == entries && cycle - start < 1000)
+        @(clk_rise);
+      cwait(10);
+      cut_read("an INT_STATUS clear");
+      reg_read(REG_INT_STATUS, value);
+      if (!value[4])
+        report($sformatf("INT_STATUS %02h after a read cut by hresetn: ENTRY_WRITTEN, set after the last clear, is 0",
+                         value[4:0]));
+      quiesce();
+
+      // READ AFTER A CMD WRITE
+      // Slice 0's walk waits on its replay link, so the command stays busy and a second CMD write would be dropped.
+      key = key_in_sets(16'h0091);
+      send(0, fault(0, key));
+      wait_accepted();
+      quiesce();
+      replay_hold[0] = 1;
+      write_command_key(key);
+      void'(model.command_launch(0, 0, key));
+      reg_write(REG_CMD, 32'h0);
+      // The acknowledge reads low again first, so the slave would raise a request at the cut edge.
+      hwait(4);
+      cut_read("a CMD write");
+      reg_read(REG_INT_STATUS, value);
+      if (value[1])
+        report($sformatf("INT_STATUS %02h after a read cut by hresetn: CMD_DROPPED, the CMD write ran twice",
+                         value[4:0]));
+      replay_hold[0] = 0;
+      wait_command();
+      cwait(200);
+      reg_expect(REG_INT_STATUS, 32'h0, {27'h0, INT_CMD_DROPPED | INT_CMD_DONE});
+      driver_command(1, 1, make_key(16'h0090, 0));
+      quiesce();
+      $display("[%0t] hresetn cut a write at its data edge, which left FB_SIZE %08h, and two reads at their address %s",
+               $realtime, size_after, $sformatf("edges; %0d edges skewed", skew_edges - emulated));
+    endtask
+
     // ERROR CUT BY hresetn
     // The slave's levels are taken in the middle of each hclk cycle. Edges are placed by time from the edge that
     // sampled the ERROR transfer, because a wait on the hclk_fall event can return at a rising edge. The master
-    // resets with hresetn and drives IDLE, so from the first rising edge in the reset the slave owes no second
-    // ERROR cycle. A run stops at its first report, so the cycle trace is printed ahead of it.
+    // resets with hresetn and drives IDLE. The slave takes the reset at the second rising edge after it falls, so it
+    // may still give the second ERROR cycle at the first, and from the second on it must be ready with OKAY. A run
+    // stops at its first report, so the cycle trace is printed ahead of it.
     string cut_trace [$];
 
     function void cut_report(string message);
@@ -2471,6 +2703,10 @@ package pfu_runs_pkg;
               if ($realtime < sampled + hclk_period) begin
                 if (hreadyout_now || !hresp_now)
                   cut_report($sformatf("round %0d: no first ERROR cycle for a transfer with hsize 1", round));
+              end else if ($realtime < sampled + 2.0 * hclk_period) begin
+                if (!hreadyout_now)
+                  cut_report($sformatf("round %0d: hreadyout low with hresetn low, %0.3f ns after it fell %s", round,
+                                       $realtime - hresetn_fall_time, "in the first ERROR cycle"));
               end else if (!hreadyout_now || hresp_now) begin
                 string level = hresetn_drive ? "high" : "low";
                 cut_report($sformatf("round %0d: hreadyout %b, hresp %b with hresetn %s, %0.3f ns after it fell %s",

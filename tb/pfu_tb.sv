@@ -190,17 +190,22 @@ module pfu_tb;
   // RESET RULES AT THE PORTS
   int reset_edges = 0;
   int hreset_edges = 0;
+  bit hresetn_was_high = 0;
 
   always @(posedge hclk) begin
     if (!rst_n || !hresetn)
       last_reset_hcycle = hcycle;
     if (!hresetn) begin
       hreset_edges++;
-      // A master that runs on gets ERROR for what it starts, which its own checks follow.
-      if (hreset_edges > 1 && !master_in_reset && (!ahb_hreadyout || ahb_hresp))
+      // The slave takes the reset at the second edge, so its levels are judged from the third; from power-up its
+      // hresp is OKAY one edge later. A master that runs on gets ERROR for what it starts, which its own checks
+      // follow.
+      if (hreset_edges > 2 && !master_in_reset &&
+          (!ahb_hreadyout || ahb_hresp && (hresetn_was_high || hreset_edges > 3)))
         report("AHB slave not ready with OKAY while hresetn is low");
     end else begin
       hreset_edges = 0;
+      hresetn_was_high = 1;
     end
   end
 
@@ -262,6 +267,43 @@ module pfu_tb;
 
   always @(negedge hresetn)
     hresetn_fall_time = $realtime;
+
+`ifdef PFU_RESET_SKEW
+  // hresetn SKEW AT THE SLAVE
+  // Built with +define+PFU_RESET_SKEW only, since it reaches inside the design. A slave reset that falls within
+  // SKEW_WINDOW before an hclk edge comes combinationally from the pin, and each endpoint may take that edge either
+  // way. The emulation takes the worst split: the slave's flops run on while both held-value gates close, for that
+  // one edge. A reset that changes only just after an edge is a register's output and is left alone.
+  localparam real SKEW_WINDOW = 0.1;
+  real last_hclk_rise;
+  bit  skew_hold;
+
+  always @(posedge hclk)
+    last_hclk_rise = $realtime;
+
+  // A released net keeps its last value in this simulator until a driver input moves, so the slave's reset is
+  // forced to follow the pin after the edge and released only once it holds the pin's low level.
+  always @(negedge dut.u_ahb_slave.hrst_n) begin
+    real lead;
+    lead = last_hclk_rise + hclk_period - $realtime;
+    if (lead > 0.001 && lead < SKEW_WINDOW) begin
+      skew_hold = 1'b1;
+      force dut.u_ahb_slave.hrst_n = skew_hold | hresetn;
+      force dut.u_ahb_slave.address_load = 1'b0;
+      force dut.u_ahb_slave.wdata_load = 1'b0;
+      skew_edges++;
+      $display("[%0t] slave reset fell %0.3f ns before an hclk edge: flops run on, held-value gates closed", $realtime,
+               lead);
+      @(posedge hclk);
+      #(0.01);
+      skew_hold = 1'b0;
+      #(0.01);
+      release dut.u_ahb_slave.hrst_n;
+      release dut.u_ahb_slave.address_load;
+      release dut.u_ahb_slave.wdata_load;
+    end
+  end
+`endif
 
   // Every replay record of a command is accepted by CMD_DONE, and none leaves outside a command.
   always @(posedge clk)

@@ -1,5 +1,6 @@
-.PHONY: fourstate
+.PHONY: fourstate reset-skew
 fourstate: ; flow/checks/fourstate.sh
+reset-skew: ; flow/checks/reset_skew.sh
 
 include flow/checks/timing.mk
 include flow/checks/scan.mk

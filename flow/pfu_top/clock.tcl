@@ -855,8 +855,8 @@ repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 50
 # In shift mode hresetn is a clocked input, and its removal at the hclk
 # reset synchronizer missed by 3.5 ps at SS and 13.5 ps at FF (route-5). The
 # repairs above read the functional constraints only, where the pin's hold
-# check is off, so two delay buffers go ahead of the synchronizer's reset pins.
-set removal_pins {u_reset_control.u_hclk_reset.stage1_reg/RESETN u_reset_control.u_hclk_reset.stage2_reg/RESETN}
+# check is off, so two delay buffers go ahead of the synchronizer's reset pin.
+set removal_pins {u_reset_control.u_hclk_reset.stage1_reg/RESETN}
 foreach index {0 1} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $removal_pins] \
     -buffer_name hresetn_removal_delay_$index -net_name hresetn_removal_delay_${index}_net
