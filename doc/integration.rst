@@ -41,11 +41,6 @@ keeps the partition's order. The other ports share out their span in name order.
      - ``clk`` on the left
      - x 226.474 to 230.474, the middle of the channel between slices 1 and 2
      - M5
-   * - Upper edge of the left arm (y 228.69)
-     - ``ahb_*``, ``hclk``, ``hresetn``, ``irq``
-     - Name order from the left
-     - x 219.158 to 273.158, within 55 um left of the notch
-     - M5
    * - Left (x 0)
      - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``, ``test_mode``
      - Name order from the bottom
@@ -58,11 +53,8 @@ so the chip routes no signals over it.
 Pins on the notch
 -----------------
 
-The crossbar meets the block on the notch's upright edge, where the AXI pins
-stand. The notch's lower edge carries no pins. The AHB pins were first planned
-there, but their links to the register block then shared the channel past the
-sensor with the slices' links and overflowed it (*Page-fault unit plan*, section
-Floorplan).
+The crossbar meets the block on the notch's two inner edges: the AXI pins stand
+on the upright edge and the AHB pins on the lower edge, nearest the inner corner.
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +75,10 @@ Floorplan).
        at the log's spacing above it, over about 20 um
      - M4 and M6, alternating as the log's
    * - Lower, y 114.48 from x 274.158 to 456.948
-     - None
-     -
-     -
-     -
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``irq``, 89 pins
+     - Name order from the left
+     - x 275.158 to 329.158
+     - M5
 
 The log's floorplan puts its AXI pins on its right edge between 2 and 36 um of
 its height, and the pin placer sets their order there, so the order can change

@@ -665,12 +665,11 @@ Pins and layers:
 - The 312 AXI pins are on the notch's vertical inner edge between y 136.8 and
   156.9, level with the log's AXI pins and alternating M4 and M6 as the log's do, so the 256-bit path runs straight across the top
   strip above the sensor and does not turn the notch corner.
-- AHB, ``hclk``, ``hresetn`` and ``irq`` are on the upper edge above the top
-  strip, within 55 um left of the notch, with the AHB slave and the register
-  block in the top strip below them. On the notch's horizontal inner edge, the
-  first place planned, the AHB slave's links to the register block shared the
-  channel past the sensor with the links of slices 2 and 3, and the top's global
-  route kept overflow there (``runs/route_3.rst``).
+- AHB, ``hclk``, ``hresetn`` and ``irq`` are on the notch's horizontal inner
+  edge, within 55 um right of the inner corner, facing the crossbar. There the
+  AHB slave's links to the register block share the channel past the sensor with
+  the links of slices 2 and 3. While the log's fault-buffer pins faced that
+  channel too, the top's global route overflowed it (``runs/route_3.rst``).
 - Test pins are on the left edge.
 - Pins on horizontal edges use M5 and pins on vertical edges use M6, at the top and
   in the partitions. The log's message, clear and marker ports are on its bottom edge,

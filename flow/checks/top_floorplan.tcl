@@ -298,7 +298,7 @@ proc plain_name {bterm} {
 
 set bottom {}
 set vertical {}
-set upper {}
+set horizontal {}
 set left {}
 set outline {}
 foreach bterm [$block getBTerms] {
@@ -311,16 +311,13 @@ foreach bterm [$block getBTerms] {
   set on_left [expr {$x0 == [$die xMin]}]
   set on_vertical [expr {($x0 == $inner_x || $x1 == $inner_x) && $centre_y > min($inner_y, $notch_y) && $centre_y < max($inner_y, $notch_y)}]
   set on_horizontal [expr {($y0 == $inner_y || $y1 == $inner_y) && $centre_x > min($inner_x, $notch_x) && $centre_x < max($inner_x, $notch_x)}]
-  # AHB pins: on the upper edge above the top strip, within 60 um left of the
-  # notch's upright edge.
-  set on_upper [expr {$y1 == [$die yMax] && $centre_x < $inner_x && $centre_x > $inner_x - [ord::microns_to_dbu 60]}]
   set on_outline [expr {$on_bottom || $on_left || $on_vertical || $on_horizontal || $y1 == [$die yMax] || $x1 == [$die xMax]}]
   if {[regexp {^(fault|replay)[0-9]+_} $name]} {
     lappend bottom [list $name $on_bottom $centre_x]
   } elseif {[string match axi_* $name]} {
     lappend vertical [list $name $on_vertical]
   } elseif {[string match ahb_* $name] || $name in {hclk hresetn irq}} {
-    lappend upper [list $name $on_upper]
+    lappend horizontal [list $name $on_horizontal]
   } elseif {[regexp {^(test_mode|scan_en|scan_in|scan_out)} $name]} {
     lappend left [list $name $on_left]
   } else {
@@ -364,7 +361,7 @@ result pins_links [expr {[llength $bottom] > 0 && [llength $off] == 0 && [llengt
   "[llength $bottom] fault and replay pins, [llength $off] off the bottom edge [lrange $off 0 2], unit spans in um [join $span_text {, }], [llength $unordered] out of order $unordered"
 
 foreach {item entries where} [list pins_axi $vertical "the notch's vertical inner edge" \
-    pins_ahb $upper "the upper edge within 60 um of the notch" pins_test $left "the left edge" pins_other $outline "the outline"] {
+    pins_ahb $horizontal "the notch's horizontal inner edge" pins_test $left "the left edge" pins_other $outline "the outline"] {
   set off [off_edge $entries]
   result $item [expr {[llength $entries] > 0 && [llength $off] == 0}] \
     "[llength $entries] pins, [llength $off] not on $where [lrange $off 0 2]"

@@ -122,12 +122,10 @@ proc spread {ports layer fixed from to} {
 set channel_middle [expr {([ord::dbu_to_microns [[[lindex $slices 1] getBBox] xMax]] + \
   [ord::dbu_to_microns [[[lindex $slices 2] getBBox] xMin]]) / 2.0}]
 spread {clk rst_n} M5 0.2 [expr {$channel_middle - 2.0}] [expr {$channel_middle + 2.0}]
-# AHB, hclk, hresetn and irq on the upper edge above the top strip, nearest
-# the notch. On the notch's lower edge they stood over the channel's door past
-# the sensor, and the AHB slave's links to the register block had to pass it
-# with the slices' links; there the global route kept overflow.
+# AHB, hclk, hresetn and irq on the notch's horizontal inner edge, nearest
+# the corner and so the register block.
 set ahb_ports [lmap pair [ports_matching {ahb_* hclk hresetn irq}] {lindex $pair 0}]
-spread $ahb_ports M5 [expr {$die_height - 0.2}] [expr {$notch_x - 55.0}] [expr {$notch_x - 1.0}]
+spread $ahb_ports M5 [expr {$notch_y - 0.2}] [expr {$notch_x + 1.0}] [expr {$notch_x + 55.0}]
 # Test pins on the left edge, level with the channel.
 set test_ports [lmap pair [ports_matching {test_mode scan_en scan_in* scan_out*}] {lindex $pair 0}]
 spread $test_ports M6 0.2 [expr {$notch_y - 10.0}] [expr {$notch_y + 10.0}]
