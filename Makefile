@@ -95,16 +95,16 @@ handoff: final-pfu_slice final-pfu_log final-pfu_top views-pfu_slice views-pfu_l
 
 # Each level's sign-off run holds the committed views to these.
 define handoff_views
-$(BUILD)/$(1)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(wildcard constraints/$(1)/*.sdc) flow/lib/handoff.sh
+$(BUILD)/$(1)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/reports/final_ss.txt $(wildcard constraints/$(1)/*.sdc) flow/lib/handoff.sh flow/lib/handoff_sdc.tcl
 	BUILD=$(BUILD) LEVELS=$(1) VIEWS_ONLY=1 flow/lib/handoff.sh $(BUILD)/$(1)/handoff
 
 $(BUILD)/signoff/$(1)-full/report.json: $(BUILD)/$(1)/handoff/$(1)/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
-# The top's committed constraints need no layout.
+# The top's committed constraints name reference registers of its routed layout.
 .PHONY: handoff-sdc
-handoff-sdc:
+handoff-sdc: $(BUILD)/pfu_top/reports/final_ss.txt
 	BUILD=$(BUILD) LEVELS=pfu_top VIEWS_ONLY=sdc flow/lib/handoff.sh $(BUILD)/handoff-sdc
 	mkdir -p handoff/pfu_top
 	cp $(BUILD)/handoff-sdc/pfu_top/pfu_top_func.sdc $(BUILD)/handoff-sdc/pfu_top/pfu_top_shift.sdc handoff/pfu_top/

@@ -26,7 +26,7 @@ for level in $levels; do
   database=$build/$level/final.odb
   if [ $views_only = sdc ]; then
     for mode in $modes; do
-      add $level/${level}_$mode.sdc constraints/$level/$mode.sdc committed -
+      add $level/${level}_$mode.sdc constraints/$level/$mode.sdc "sdc (flow/lib/handoff_sdc.tcl)" $database
     done
     continue
   fi
@@ -36,7 +36,7 @@ for level in $levels; do
       add $level/${level}_$corner.lib $build/$level/views/${level}_$corner.lib "views-$level (flow/lib/abstract.tcl)" $database
     done
     for mode in $modes; do
-      add $level/${level}_$mode.sdc constraints/$level/$mode.sdc committed -
+      add $level/${level}_$mode.sdc constraints/$level/$mode.sdc "sdc (flow/lib/handoff_sdc.tcl)" $database
     done
     continue
   fi
@@ -58,7 +58,7 @@ for level in $levels; do
     add $level/${level}_$corner.spef $build/checks/spef/$level/final_$corner.spef "timing-spef (flow/checks/spef.tcl)" $database
   done
   for mode in $modes; do
-    add $level/${level}_$mode.sdc constraints/$level/$mode.sdc committed -
+    add $level/${level}_$mode.sdc constraints/$level/$mode.sdc "sdc (flow/lib/handoff_sdc.tcl)" $database
   done
 done
 
@@ -114,8 +114,17 @@ for row in "${rows[@]}"; do
     committed:$sensor/*|*.gds|*.v|*.spef)
       cp "$source" "$target"
       ;;
-    *.lef|*.sdc)
+    *.lef)
       { echo "# $generator"; cat "$source"; } > "$target"
+      ;;
+    *.sdc)
+      level=${file%%/*}
+      mode=${file##*_}
+      mode=${mode%.sdc}
+      DESIGN=$level BUILD_DIR=$build/$level PARTITION_VIEWS=${PARTITION_VIEWS:-$build} SDC_MODE=$mode SDC_OUT="$target.body" \
+        openroad -no_init -exit flow/lib/handoff_sdc.tcl > "$target.log" 2>&1 || { tail -20 "$target.log"; exit 1; }
+      { echo "# $generator and the routed layout"; cat "$target.body"; } > "$target"
+      rm "$target.body" "$target.log"
       ;;
     *.lib)
       grep -q '^\s*library\s*(' "$source" || { echo "handoff: $source has no library group"; exit 1; }
