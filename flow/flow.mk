@@ -213,8 +213,10 @@ runs/$(1)_route.txt: $$($(1)_DIR)/reports/final_ss.txt
 
 # VIEWS
 # LEF and Liberty of the routed partition for the top, one corner a session,
-# with its supply pins in pieces for the top's IR analysis.
-$$($(1)_DIR)/views/$(1).lef.md5: $$($(1)_DIR)/final.odb flow/lib/abstract.tcl flow/lib/supply_pieces.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
+# with its supply pins in pieces for the top's IR analysis. The fast view's
+# clock-to-output arcs take each output's earliest path, since the top reads
+# hold there (flow/lib/early_view.py).
+$$($(1)_DIR)/views/$(1).lef.md5: $$($(1)_DIR)/final.odb flow/lib/abstract.tcl flow/lib/early_view.py flow/lib/supply_pieces.tcl constraints/$(1)/func.sdc $$($(1)_SETUP) FORCE
 	$$(call stamp,)
 
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1).lef.md5
@@ -224,6 +226,9 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1).lef.md5
 	  $$($(1)_ENV) STAGE=final VIEW_CORNER=$$$$corner $(OPENROAD) flow/lib/abstract.tcl \
 	    > $$($(1)_DIR)/logs/abstract_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
+	$$($(1)_ENV) STAGE=final VIEW_CORNER=ff VIEW_EARLY=1 $(OPENROAD) flow/lib/abstract.tcl \
+	  > $$($(1)_DIR)/logs/abstract_ff_early.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/abstract_ff_early.log; exit 1; }
+	python3 flow/lib/early_view.py $$($(1)_DIR)/views/$(1)_ff.lib $$($(1)_DIR)/views/$(1)_ff_early.txt $$($(1)_DIR)/views/$(1)_ff.lib
 	tclsh flow/lib/supply_pieces.tcl $$@
 
 $$(foreach corner,ff ss tt,$$($(1)_DIR)/views/$(1)_$$(corner).lib): $$($(1)_DIR)/views/$(1).lef ;

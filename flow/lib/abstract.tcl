@@ -7,14 +7,21 @@ open_stage $::env(STAGE) $corner
 # The functional constraints without the port driver: write_timing_model
 # would count the driver into every arc.
 set source [open constraints/$design/func.sdc]
-set copy $build_dir/views/func_no_driver.sdc
-set handle [open $copy w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} {
-    puts $handle $line
-  }
-}
+set lines [split [read $source] \n]
 close $source
+set lines [lsearch -all -inline -not -glob $lines set_driving_cell*]
+
+# write_timing_model writes each clock-to-output arc from the latest path to
+# the output, without derates. The fast view is where the top reads hold, so a
+# session of its own finds the earliest path too: it reads only the clock and
+# the case analysis, as the model sees them.
+set early [expr {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)}]
+if {$early} {
+  set lines [lsearch -all -inline -regexp $lines {^(create_clock|set_case_analysis) }]
+}
+set copy $build_dir/views/func_[expr {$early ? "clock_only" : "no_driver"}].sdc
+set handle [open $copy w]
+puts $handle [join $lines \n]
 close $handle
 
 # A routed database is extracted, and its tree's latency goes into every arc.
@@ -31,6 +38,37 @@ if {$::env(STAGE) eq "final"} {
 } else {
   read_constraints func $copy
   estimate_parasitics -placement
+}
+if {$early} {
+  sta::worst_slack_cmd max
+  set handle [open $build_dir/views/${design}_${corner}_early.txt w]
+  set ports {}
+  foreach port [all_outputs] {
+    lappend ports [list [get_full_name $port] $port]
+  }
+  foreach pair [lsort -dictionary -index 0 $ports] {
+    lassign $pair name port
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+      set found {}
+      foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp { clk_src clk(\s|$)} [$path tag]]} {
+            dict lappend found $side [$path arrival]
+          }
+        }
+        $paths finish
+      }
+      if {[dict size $found] == 2} {
+        puts $handle [format "%s %s %.5f %.5f" $name $edge \
+          [expr {[tcl::mathfunc::min {*}[dict get $found min]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict get $found max]] * 1e12}]]
+      }
+    }
+  }
+  close $handle
+  exit
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 
