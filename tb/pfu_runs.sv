@@ -314,6 +314,14 @@ package pfu_runs_pkg;
       reg_write(REG_ASID, {16'h0, key[60:45]});
     endtask
 
+    // A replay by page whose walk waits on slice 0's held replay link, so the command stays busy.
+    task replay_held_command(bit [60:0] key);
+      replay_hold[0] = 1;
+      write_command_key(key);
+      void'(model.command_launch(0, 0, key));
+      reg_write(REG_CMD, 32'h0);
+    endtask
+
     task driver_command(bit cancel, bit by_asid, bit [60:0] key);
       write_command_key(key);
       if (!model.command_launch(cancel, by_asid, key))
@@ -804,10 +812,7 @@ package pfu_runs_pkg;
           send(n, fault(n, key));
       wait_accepted();
       quiesce();
-      replay_hold[0] = 1;
-      write_command_key(key);
-      void'(model.command_launch(0, 0, key));
-      reg_write(REG_CMD, 32'h0);
+      replay_held_command(key);
       hwait(60);
       reg_expect(REG_STATUS, 32'h1, 32'h1);
       reg_expect(REG_CMD, 32'h8000_0000, 32'h8000_0000);
@@ -2619,10 +2624,7 @@ package pfu_runs_pkg;
       send(0, fault(0, key));
       wait_accepted();
       quiesce();
-      replay_hold[0] = 1;
-      write_command_key(key);
-      void'(model.command_launch(0, 0, key));
-      reg_write(REG_CMD, 32'h0);
+      replay_held_command(key);
       // The acknowledge reads low again first, so the slave would raise a request at the cut edge.
       hwait(4);
       cut_read("a CMD write");
