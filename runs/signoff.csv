@@ -1,18 +1,18 @@
 name,figure,value
 pfu_log,bench_entries_per_cycle,0.5
 pfu_log,bench_records_per_cycle,4
-pfu_log,cell_area_um2,742.005
+pfu_log,cell_area_um2,747.487
 pfu_log,core_area_um2,7005.4
 pfu_log,die_area_um2,7371.65
 pfu_log,excepted_endpoints,0
 pfu_log,exceptions,4
-pfu_log,hold_slack_ns,0.008621
+pfu_log,hold_slack_ns,0.007194
 pfu_log,period_ns,1
-pfu_log,power_mw,31.6384
-pfu_log,setup_slack_ns,0.009058
-pfu_log,synth_cells,3881
-pfu_log,timed_endpoints,5262
-pfu_log,wire_length_um,58105.7
+pfu_log,power_mw,31.6307
+pfu_log,setup_slack_ns,0.013386
+pfu_log,synth_cells,3960
+pfu_log,timed_endpoints,5266
+pfu_log,wire_length_um,58784.3
 pfu_slice,bench_entries_per_cycle,0.5
 pfu_slice,bench_records_per_cycle,4
 pfu_slice,cell_area_um2,3652.46
