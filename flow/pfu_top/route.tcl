@@ -22,7 +22,7 @@ set routing_adjustment 0.10
 set route_hold_margin 12                  ;# ps, at both corners
 set route_scan_hold_margin 12             ;# ps, scan inputs only
 set route_iterations 64
-set route_threads 4
+set route_threads 8
 
 # SCAN-ENABLE REPAIR
 # The shared script lifts the case analysis on scan_en and test_mode for its

@@ -12,7 +12,7 @@
 # misses, because the new nets had no extracted wires, so the rounds repeat
 # until an extraction finds none (level.mk).
 set fix_hold_margin 5.0                   ;# ps, at both corners
-set fix_threads 4
+set fix_threads 8
 set fix_iterations 20
 set fix_attempts 4                        ;# detailed routes, each after DRT-1231
 set routing_adjustment 0.10               ;# as in the route stage
