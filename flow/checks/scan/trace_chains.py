@@ -221,7 +221,8 @@ def synchronizer_patterns(rtl_files):
         with open(path) as handle:
             text = handle.read()
         for module in modules:
-            instances.update(re.findall(rf"^\s*{module}\s+(\w+)\s*\(", text, re.M))
+            # An instance may set parameters: reset_sync #(.STAGES(1)) u_name (.
+            instances.update(re.findall(rf"^\s*{module}\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", text, re.M))
     stages = []
     for registers in modules.values():
         for position, register in enumerate(registers):
