@@ -428,3 +428,33 @@ tree, no routing).
      - 0
      - 1,273
      - route_14.rst
+   * - route-15
+     - pfu_slice
+     - rebuilt from synthesis at 8 threads on the route-14 scripts; final report and slow and typical views the same as route-14's; fast view with each output's earliest clock-to-output path; 739 hold buffers; whole sign-off PASS, recorded
+     - +20.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,652
+     - route_15.rst
+   * - route-15
+     - pfu_log
+     - rebuilt from synthesis at 6 threads with the AXI writer's move rule; 534 hold buffers; whole sign-off PASS, recorded
+     - +13.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 747
+     - route_15.rst
+   * - route-15
+     - pfu_top
+     - rebuilt from synthesis on the route-15 partitions with the AHB slave's reset register and the AHB pins on the notch's lower edge, to GDS; 382 hold buffers, 233.88 mW; whole sign-off OPEN on one clock pin's slew at TT (60.446 ps against 60); flat hold +4.1 ps func, +0.7 ps shift at FF, flat setup -0.1 ps at SS, unit register skew 82.7 ps at SS
+     - +26.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 1,282
+     - route_15.rst
