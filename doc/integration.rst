@@ -261,45 +261,48 @@ Liberty carries the measured latency at each corner.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion delay (route-14)
+   * - ``clk`` insertion delay (route-15)
      - SS
      - FF
    * - Top registers, mean (final report)
-     - 387.1 ps
-     - 260.8 ps
+     - 387.6 ps
+     - 261.9 ps
    * - Clock pin latency in the block's Liberty view
-     - 377.3 ps
-     - 255.8 ps
+     - 377.7 ps
+     - 256.8 ps
    * - Partitions' registers, mean of each
-     - 385.6 to 390.7 ps
+     - 379.3 to 395.7 ps
      -
    * - Registers, first, mean and last
-     - 365.5, 390.6, 414.8 ps
-     - 236.0, 269.2, 293.1 ps
+     - 335.9, 389.6, 418.6 ps
+     - 226.7, 267.5, 292.1 ps
    * - Memories, first, mean and last
-     - 236.8, 293.4, 320.7 ps
-     - 170.8, 210.5, 231.3 ps
+     - 233.0, 293.8, 330.7 ps
+     - 166.4, 209.4, 230.4 ps
 
 The first row is the routed top's mean arrival over its own registers, from
 which the block's own sign-off counts the port budgets, and the second the
 figure that the block's view carries. The partitions' figures are each clock
 pin's arrival plus the latency behind the pin that the partition's view
-states (slice 195.8 ps at SS and 126.2 ps at FF, log 213.6 and 125.2 ps).
+states (slice 195.8 ps at SS and 126.2 ps at FF, log 199.7 and 117.7 ps).
 The last two rows are the flat clock report on the routed top over its
-29,618 registers and 39 memories (``make own-checks``); the memories lead
+29,619 registers and 39 memories (``make own-checks``); the memories lead
 the registers by design. The flat timing check counts the budgets from the
 mean over the registers.
 
 The insertion is set by the partitions. The top's tree brings ``clk`` to the
-partition pins in 172 to 195 ps at SS routed, over the 457 um outline, and the
-partitions' trees add 196 to 214 ps behind the pin; the top's own registers
-are then delayed by seven register delay buffers to arrive with them. The
-partitions' clock pins are balanced on the routed top so that their
-registers arrive within 2 ps before to 4 ps after the top's. On route-14
-flat setup passes at SS in both modes, and flat hold misses by 5.2 ps at FF
-on paths that the slices launch into the top, which the views' single
-clock-to-output delay hides from the top's own analysis (*Route 14: smaller
-leaf buffers and hold buffers taken out on routed wires*).
+partition pins in 183 to 196 ps at SS routed, over the 457 um outline, and the
+partitions' trees add 196 to 200 ps behind the pin; the top's own registers
+are then delayed by eight register delay buffers to arrive with them. On
+route-15 the partitions' registers arrive from 8.3 ps before to 8.1 ps after
+the top's mean at SS, and the unit's registers spread over 82.7 ps, from a
+counter of the register block at 335.9 ps. The partitions' fast views give
+each output's earliest clock-to-output path, so the top reads hold on the
+paths that the partitions launch as a flat analysis does; flat hold holds at
+FF in both modes (+4.1 ps in func, +0.7 ps in shift), and flat setup misses by
+0.1 ps at SS on one input path into slice 0 (*Route 15: the writer's move
+rule, one reset register for the AHB slave, AHB pins on the notch and early
+clock-to-output in the fast views*).
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of
@@ -514,11 +517,11 @@ cells, so it stands alone apart from the kit memories (``fakeram*`` and
 missing input and on any other empty cell. The kit's extraction rules hold one
 process corner, so the three SPEF files of a level carry the same parasitics.
 
-The SDC files take their port delays from ``at_mean_arrival`` in the sign-off
-command's ``/opt/signoff/sdc.tcl``, which references each delay to the mean clock
-arrival at the port registers once the tree is built. Outside this flow, the
-same delays apply against the clock port with the insertion delay given under
-Clocks and latency added.
+The hand-off SDC files reference each port delay to one register's clock pin
+(``-clock clk -reference_pin [get_pins {...}]``), the register nearest the mean
+clock arrival at SS on the routed layout, so any SDC reader takes them as they
+stand. The project's own constraints find that register through
+``at_mean_arrival`` of the sign-off installation.
 
 The partitions' LEF and Liberty and the top's SDC are also committed under
 ``handoff/``, each with a first comment naming its generator.

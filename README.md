@@ -15,7 +15,27 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 
 ![Routed top level (run route-14): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
 
-**Route 14 (work towards release 1.1, not released).** The partitions' clock
+**Route 15 (work towards release 1.1, not released).** Two RTL faults are
+mended (`runs/route_15.rst`): the AXI writer keeps every answered
+fault-buffer entry below PUT while FB_ENABLE is 0, and the AHB slave takes
+`hresetn` from one register, so its flops and gate enables see one
+assertion edge. The AHB pins stand on the notch's horizontal inner edge
+again, the partitions' fast views give each output's earliest
+clock-to-output path, and the hand-off SDC names its reference registers
+instead of calling the sign-off installation. `pfu_slice` (the same layout
+as route-14) and `pfu_log` give SIGNOFF PASS in whole `signoff run
+--record`s on their route-15 layouts. The top, rebuilt from synthesis on them, reads setup
++26.3 ps at SS and hold +6.9 ps at FF in its final report, with 382 hold
+buffers, and draws 233.88 mW. Its whole run passes every check but
+`clocks`, where one register's clock pin reads 60.446 ps of slew at TT
+against 60, so the top is SIGNOFF OPEN and not signed off; the item stands
+in `signoff/pending` with its cause. Of the own checks, flat timing now
+holds hold in both modes (+4.1 ps in func, +0.7 ps in shift at FF, against
+route-14's -5.2 ps) and misses setup by 0.1 ps at SS on one endpoint, and
+the unit's register skew at SS reads 82.7 ps against 70 (see *Open
+items*).
+
+**Route 14 (on the RTL before route-15's repair).** The partitions' clock
 trees are balanced through the clock gates, their memories lead the
 registers by 70 to 99 ps at SS, their scan chains follow the clock tree, and
 the inputs that the top's flops launch count 10 ps of minimum delay
@@ -67,20 +87,21 @@ failing test. The planned starting utilizations give these outlines
 | records accepted per cycle | 4.0 | 4.000 | bench `+test=workload`, which fails below the bar |
 | entries written per cycle | 0.5 | 0.500 | bench `+test=workload` |
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
-| main clock, log | 1.0 GHz at SS | setup +9.1 ps, hold +8.6 ps (FF), routed and extracted, both modes | route-14 sign-off |
-| main clock, slice | 1.0 GHz at SS | setup +20.3 ps, hold +5.8 ps (FF), routed and extracted, both modes | route-14 sign-off |
-| main clock, top | 1.0 GHz at SS | setup +43.1 ps (SS), hold +5.8 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 24.8 ps at SS against 50 ps | route-14 sign-off |
+| main clock, log | 1.0 GHz at SS | setup +13.4 ps, hold +7.2 ps (FF), routed and extracted, both modes | route-15 sign-off |
+| main clock, slice | 1.0 GHz at SS | setup +20.3 ps, hold +5.8 ps (FF), routed and extracted, both modes | route-15 sign-off (the same as route-14) |
+| main clock, top | 1.0 GHz at SS | setup +26.3 ps (SS), hold +6.9 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 33.8 ps at SS against 50 ps; the run is OPEN on one clock pin's slew at TT | route-15 sign-off |
 | partition clock latency | one target for all partitions | log 219.7 ps, slice 227.7 ps, mean register latency at SS routed (213.6 ps and 195.8 ps behind the clock pin, without the port driver); at the top every partition's registers 1.5 ps before to 3.6 ps after the top's at SS | route-14 views and `make timing-clock`; the top's route fix, route-14 |
+| AXI and AHB on the notch's two inner edges | AXI on the upright edge, AHB on the lower edge | both, 312 AXI pins and 89 AHB, `hclk`, `hresetn` and `irq` pins (`pins_axi`, `pins_ahb`) | `flow/checks/top_floorplan.sh` in `make ci`, route-15 placement |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | slice 3.7%, log 2.4%, top 4.9%; 2,874 of the whole unit's 77,723 routed cells (3.7%) | `make timing-slvt`, route-14 |
+| SLVT share | at most 25% of cells | slice 3.7%, log 2.5%, top 4.7%; 2,868 of the whole unit's 77,869 routed cells (3.7%) | `make timing-slvt`, route-15 |
 | static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-12 sign-off |
 | static IR drop, top share | 1.5% per rail | worst rail 0.90% (6.32 mV, VSS) on the routed top, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | `make ir-final-pfu_top` and sign-off, route-14; route-7 early run |
 | IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.32 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-14 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | every level's whole run clean (DRC and LVS) on route-14 (slice 36 of 110 windows, log 36 of 81, top 212 of 1,058); route-14's layouts were not drawn with `--seed`; over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker (`runs/drc_windows_route12.txt`) | route-14 sign-off; route-12 `--seed` draws |
+| DRC and LVS | clean | every level's whole run clean (DRC and LVS) on route-15 (slice 36 of 110 windows, log 36 of 81, top 212 of 1,058); route-14's and route-15's layouts were not drawn with `--seed`; over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker (`runs/drc_windows_route12.txt`) | route-15 sign-off; route-12 `--seed` draws |
 | flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; the clock reports pass (slice 36.1 ps, log 17.1 ps, unit 49.4 ps at SS; clock pins within 60 ps at TT); flat timing passes setup at +13.5 ps at SS and fails hold by 5.2 ps at FF (`runs/own_checks_route14.txt`); on route-10 all passed | `make own-checks`, route-14 |
 
 ### Clock trees and hold buffers (release 1.1 targets)
@@ -91,25 +112,25 @@ under route-10's, and ask for flat setup of +10 ps at SS and hold of +5 ps at
 FF, and +5 ps of own hold at FF in each partition. Route-10's figures are
 from `runs/clock_skew_route10.txt` and `runs/hold_power_route10.txt`.
 
-| target | route-10 | route-13 | route-14 | run |
+| target | route-10 | route-14 | route-15 | run |
 |---|---|---|---|---|
-| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 12.7 ps (route-12) | 17.1 ps | `make timing-clock` |
-| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 34.4 ps (route-12) | 36.1 ps | `make timing-clock` |
-| register skew at SS, flat, 70 ps | 144.6 ps | 46.4 ps | 49.4 ps | `make timing-clock` |
-| hold buffers, `pfu_log`, at most 452 | 905 | 576 (route-12), not met | 574, not met (392 in a trial) | `make hold-power` |
-| hold buffers, `pfu_slice`, at most 660 | 1,321 | 760 (route-12), not met | 739, not met (533 in a trial) | `make hold-power` |
-| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 853 | 215 | `make hold-power` |
-| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.85 mW (0.74 mW, route-12) | 31.64 mW (0.53 mW) | whole sign-off run |
-| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 50.19 mW (2.48 mW, route-12), not met | 49.54 mW (1.83 mW) | whole sign-off run |
-| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 236.73 mW (1.48 mW), not met | 233.90 mW (1.46 mW) | whole sign-off run |
-| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.6 ps, log +8.6 ps (route-12) | slice +5.8 ps, log +8.6 ps | whole sign-off runs |
-| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | -22.6 ps, +1.4 ps, not met | +13.5 ps, -5.2 ps, hold not met | `make timing-flat` |
-| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 201.9 ps, slice 209.2 ps (route-12) | log 213.6 ps, slice 195.8 ps | views |
-| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 386.3 to 432.7 ps, 248.7 to 308.9 ps | 365.5 to 414.8 ps, 236.0 to 293.1 ps | `make timing-clock` |
+| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 17.1 ps | 23.6 ps (sign-off) | `make timing-clock` |
+| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 36.1 ps | 36.1 ps (sign-off) | `make timing-clock` |
+| register skew at SS, flat, 70 ps | 144.6 ps | 49.4 ps | 82.7 ps, not met | `make timing-clock` |
+| hold buffers, `pfu_log`, at most 452 | 905 | 574, not met (392 in a trial) | 534, not met | `make hold-power` |
+| hold buffers, `pfu_slice`, at most 660 | 1,321 | 739, not met (533 in a trial) | 739, not met | `make hold-power` |
+| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 215 | 382 | `make hold-power` |
+| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.64 mW (0.53 mW) | 31.63 mW (0.52 mW) | whole sign-off run |
+| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 49.54 mW (1.83 mW) | 49.54 mW (1.83 mW) | whole sign-off run |
+| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 233.90 mW (1.46 mW) | 233.88 mW (1.44 mW) | whole sign-off run |
+| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.8 ps, log +8.6 ps | slice +5.8 ps, log +7.2 ps | whole sign-off runs |
+| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | +13.5 ps, -5.2 ps, hold not met | -0.1 ps, +4.1 ps, neither met | `make timing-flat` |
+| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 213.6 ps, slice 195.8 ps | log 199.7 ps, slice 195.8 ps | views |
+| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 365.5 to 414.8 ps, 236.0 to 293.1 ps | 335.9 to 418.6 ps, 226.7 to 292.1 ps | `make timing-clock` |
 
 The hold buffers by cause, the clock network's power and the hold buffers'
-area and leakage of each level are in `runs/hold_power_route14.txt`
-(route-10: `runs/hold_power_route10.txt`, route-12:
+area and leakage of each level are in `runs/hold_power_route15.txt`
+(route-14: `runs/hold_power_route14.txt`, route-10: `runs/hold_power_route10.txt`, route-12:
 `runs/hold_power_route12.txt`, route-13's top:
 `runs/hold_power_route13.txt`). The routed repair and the top's first
 build on the route-12 partitions are in `runs/route_12.rst`, the top's pin
@@ -139,7 +160,7 @@ from its LEF, and its current from the specification's 2.1 mW (3 mA);
 
 ## Layout pictures
 
-All three levels from run route-14,
+All three levels from run route-15,
 made by `make picture-pfu_top`, `make picture-pfu_slice` and
 `make picture-pfu_log`.
 
@@ -153,6 +174,15 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
 
 ## Open items
 
+- **Route 15's top.** The whole run is OPEN on `clocks`:
+  `u_channel.u_station3.skid_data[96]_reg/CLK` reads 60.446 ps of slew at
+  TT against 60, alone on a BUFx12f SLVT repeater 71 um away over 18.9 fF of
+  wire, so no swap of the driver helps; an ECO that moves the repeater
+  beside its register is the next step. The own check `timing-clock` fails on
+  the same pin and on the unit's register skew at SS, 82.7 ps against 70,
+  from `u_registers.u_count_faults.count_q[25]` at 335.9 ps, which was not
+  traced further. `make handoff` was not run on route-15; the committed
+  partition views and the top's SDC are route-15's, from the views stage.
 - **Clean checkout.** No clean checkout has yet passed `make signoff` end to
   end. A clean checkout of 03decb5 with an empty build folder and the lock
   beside it ran `make -j3 -k signoff RECORD=--release THREADS=4` in about 5.5
@@ -169,36 +199,48 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   clock-stage runs and two route-stage runs from one placed top gave
   byte-identical databases (`runs/top_repeat.rst`), and on route-14 two runs
   of `route_fix` from one routed top gave the same database
-  (`runs/route_14.rst`); the stages after it were not run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
+  (`runs/route_14.rst`); the stages after it were not run twice. Since
+  route-15 the top's detailed route and routed repair run at 8 threads, and
+  no route-15 stage was run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
   from the incremental build, and the row `timing-flat` in `signoff/pending`
   holds the clean checkout's figure.
-- **Route 14's own checks.** All three levels give SIGNOFF PASS, and every
-  own check passes but flat timing (`runs/route_14.rst`), which meets setup
-  at +13.5 ps at SS and misses hold by 5.2 ps at FF on ten paths from the
+- **Flat timing.** Route-14's own checks read flat hold at FF as WNS -5.2
+  ps and TNS -60.6 ps in func, and WNS -5.2 ps and TNS -270.6 ps in shift
+  (`runs/own_checks_route14.txt`). Their failing endpoints were not counted
+  or kept, and the func paths that were read ran from the
   `u_queue.out_entry[*]` registers of slices 0 and 3 into the top's
-  `u_channel.u_station*.skid_data` registers. The slice's Liberty view
-  gives each output one clock-to-output table, which carries the late
-  delay and serves the early path too: `u_slice3/page_record[79]` reads
-  185.7 ps behind the pin at FF in the view and 174.6 ps flat, so the top's
-  own analysis reads +6.7 ps where the flat one reads -5.2 ps. The top's
-  routed repair took out the hold buffers on those paths on the view's
-  figures. A trial that keeps every hold buffer that a partition output
-  reaches kept 482 of the trial top's 685 (`runs/route_14.rst`). Route-13
-  read setup -22.6 ps and hold +1.4 ps.
+  `u_channel.u_station*.skid_data` registers; the shift endpoints were not
+  named. The cause found: the slices' fast views gave each output its latest
+  path, 4 to 10 ps after its earliest at FF, so the top's analysis and its
+  routed repair read those paths with too much hold. Route-15's fast views
+  give the earliest path (`runs/route_15.rst`). In shift, OpenSTA passes no
+  clock edge through a clock gate whose SE is held at 1, so the flat check
+  lists the registers behind such gates apart without timing them (1,262
+  endpoints on route-14), and the top's routed repair, which reads the shift
+  constraints with `test_mode` at 1, does not see them either; only the whole
+  sign-off run times them, at the top with the views. On route-15 flat hold
+  holds at +4.1 ps in func and +0.7 ps in shift at FF (the shift worst is
+  the removal check of `hresetn` at the hclk synchronizer), short of the
+  release target of +5 ps, and flat setup misses by 0.1 ps at SS on one
+  endpoint, `replay0_ready` into `u_slice0/u_tracker.out_record[0]`,
+  through a hold buffer at the top and one in the slice
+  (`runs/own_checks_route15.txt`).
 - **Hold buffers.** The top meets its target (215 against 1,055). Five
   attempts (tree-1, tree-2, route-11, route-12 and route-14's leaf buffers,
   in `runs/route_11.rst`, `runs/route_12.rst` and `runs/route_14.rst`)
   brought the log from 905 to 574 (target 452) and the slice from 1,321 to
-  739 (target 660). What remains is mostly functional data on the
+  739 (target 660); route-15's log, with the writer's change, has 534. What remains is mostly functional data on the
   partitions' input ports, where the hold uncertainty, the repair's margin
   and 5% of the capture clock's latency as derate meet a budget of 10 ps.
   A trial of the top's hold-buffer recovery in the partitions' routed repair,
   in a checkout of its own, left the log 392 and the slice 533, with
   SIGNOFF PASS on every item but the ones that hold a build to the
-  committed views and records; it is not in these scripts yet.
-- **Power.** Every level meets its target on route-14: slice 49.54 mW
+  committed views and records; its scripts were not committed and did not
+  survive that build folder.
+- **Power.** Every level met its target on route-14: slice 49.54 mW
   (clock network 1.83 mW against route-10's 2.19), log 31.64 mW (0.53 mW)
-  and top 233.90 mW (1.46 mW), from the smaller leaf buffers.
+  and top 233.90 mW (1.46 mW), from the smaller leaf buffers. On route-15
+  the slice draws 49.54 mW and the log 31.63 mW. The route-15 top draws 233.88 mW, under its 235.47.
 - **Release run.** Route-10 changed the top's `route_fix` stage, its stream
   and the partitions' views script, so the release run of release 1.0
   (`runs/release_1_0.rst`) stands for route-9's top, not route-10's. It has
@@ -276,15 +318,16 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. `make mode
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command of every landing; it runs `make ci` |
-| `make ci` | bench, coverage and mutants through `signoff`, both partitions placed and checked against their floorplans, and the early sign-off of every level |
+| `make ci` | bench, coverage and mutants through `signoff`, the reset-skew bench run, both partitions placed and checked against their floorplans, and the early sign-off of every level |
 | `make signoff` | every level from a clean checkout to GDS, the three whole `signoff run`s (partitions first), the own checks and the hand-off views in `build/handoff/`; `RECORD=--record` renews `runs/signoff.csv`, and `RECORD=--release` runs them with the release bars against it, as the release run did (`make -j3 -k signoff RECORD=--release`) |
-| `make handoff` | the hand-off package in `build/handoff/`: every level's GDS (the top's with the partitions merged in), netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC by mode, the sensor's views and a MANIFEST of sizes, SHA-256 and source databases |
+| `make handoff` | the hand-off package in `build/handoff/`: every level's GDS (the top's with the partitions merged in), netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC by mode in plain SDC (each port budget against a named register's clock pin on the routed layout), the sensor's views and a MANIFEST of sizes, SHA-256 and source databases |
 | `make handoff-commit` | copies the partitions' LEF and Liberty and the top's SDC from the last hand-off into `handoff/`, where each level's sign-off run compares them with the ones just built |
-| `make own-checks` | the checks that `signoff` does not make: partition floorplans, the top's floorplan and keep-out on the routed database, IR at the sensor's pins, four-state simulation, scan shift simulation of every chain, SLVT share, clock insertion and skew, flat timing at SS and FF in both modes |
+| `make own-checks` | the checks that `signoff` does not make: partition floorplans, the top's floorplan and keep-out on the routed database, IR at the sensor's pins, four-state simulation, the reset-skew bench run, scan shift simulation of every chain, SLVT share, clock insertion and skew, flat timing at SS and FF in both modes |
 | `make place-pfu_slice`, `make final-pfu_log`, `make final-pfu_top` | a level through placement, or to GDS, under `build/` |
 | `make timing-budget-slacks RUN=NAME`, `make budgets` | the flat boundary slacks of every port group at SS and FF into `build/checks/budget_slacks.csv`, and `doc/budgets.rst` from the constraints and `runs/budget_slacks.csv` |
 | `make picture-pfu_top` (and each partition) | the layout pictures in `runs/`: the full layout, the cells and macros with names, and the top's grid at the sensor corner |
 | `make fourstate` | four-state Icarus check of the control outputs after reset |
+| `make reset-skew` | the bench's `+test=reset_bridge` built with `+define+PFU_RESET_SKEW`, which splits the AHB slave's reset at any hclk edge that it reaches straight from the pin |
 | `make model`, `make model-variants` | the Murphi protocol models, and the earlier rules that must fail |
 
 ## Layout of the repository
