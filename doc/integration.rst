@@ -298,7 +298,7 @@ route-15 the partitions' registers arrive from 8.3 ps before to 8.1 ps after
 the top's mean at SS, and the unit's registers spread over 82.7 ps, from a
 counter of the register block at 335.9 ps. The partitions' fast views give
 each output's earliest clock-to-output path, so the top reads hold on the
-paths that the partitions launch as a flat analysis does; flat hold holds at
+paths that the partitions launch as a flat analysis does; flat hold passes at
 FF in both modes (+4.1 ps in func, +0.7 ps in shift), and flat setup misses by
 0.1 ps at SS on one input path into slice 0 (*Route 15: the writer's move
 rule, one reset register for the AHB slave, AHB pins on the notch and early

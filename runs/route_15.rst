@@ -163,7 +163,7 @@ cell area                       1,273 um2           1,282 um2
   ``replay0_ready`` into ``u_slice0/u_tracker.out_record[0]``. The path
   passes a hold buffer at the top (``hold3417``) and one in the slice
   (``u_slice0/hold2817``), and its input budget counts from a register at
-  418.6 ps. Flat hold now holds in both modes:
+  418.6 ps. Flat hold now passes in both modes:
 
 ==========================  ==================  ==================
 flat at FF                  route-14            route-15

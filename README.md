@@ -29,8 +29,8 @@ as route-14) and `pfu_log` give SIGNOFF PASS in whole `signoff run
 buffers, and draws 233.88 mW. Its whole run passes every check but
 `clocks`, where one register's clock pin reads 60.446 ps of slew at TT
 against 60, so the top is SIGNOFF OPEN and not signed off; the item stands
-in `signoff/pending` with its cause. Of the own checks, flat timing now
-holds hold in both modes (+4.1 ps in func, +0.7 ps in shift at FF, against
+in `signoff/pending` with its cause. Of the own checks, flat hold now
+passes in both modes (+4.1 ps in func, +0.7 ps in shift at FF, against
 route-14's -5.2 ps) and misses setup by 0.1 ps at SS on one endpoint, and
 the unit's register skew at SS reads 82.7 ps against 70 (see *Open
 items*).
@@ -47,7 +47,7 @@ pin, and its routed repair can delay the top's register tree
 (`runs/route_13.rst`). Route-14 gives the partitions' clock trees BUFx6f
 leaf buffers in SLVT without the tree builder's dummy loads, and the top's
 routed repair takes out hold buffers that keep 8 ps of hold without their
-delay (`runs/route_14.rst`). On these scripts all three levels give SIGNOFF
+delay (`runs/route_14.rst`). On route-14's scripts all three levels gave SIGNOFF
 PASS in whole `signoff run --record`s on their route-14 layouts. The unit's
 register skew is 49.4 ps at SS against 70, the top has 215 hold buffers and
 draws 233.90 mW, and every own check passes but flat timing, which meets
@@ -219,7 +219,7 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   endpoints on route-14), and the top's routed repair, which reads the shift
   constraints with `test_mode` at 1, does not see them either; only the whole
   sign-off run times them, at the top with the views. On route-15 flat hold
-  holds at +4.1 ps in func and +0.7 ps in shift at FF (the shift worst is
+  passes at +4.1 ps in func and +0.7 ps in shift at FF (the shift worst is
   the removal check of `hresetn` at the hclk synchronizer), short of the
   release target of +5 ps, and flat setup misses by 0.1 ps at SS on one
   endpoint, `replay0_ready` into `u_slice0/u_tracker.out_record[0]`,
