@@ -126,13 +126,56 @@ $(pfu_top_DIR)/route_drc.odb: $(pfu_top_DIR)/route_drc.odb.md5
 	$(pfu_top_ENV) ECO_INPUT=route_fix $(OPENROAD) flow/lib/route_eco.tcl > $(pfu_top_DIR)/logs/route_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/route_eco.log; exit 1; }
 	@grep "^route eco:" $(pfu_top_DIR)/logs/route_eco.log | tail -1
 
-# Then the timing ECO, in a session that reads the SPEF written above.
-$(pfu_top_DIR)/route_eco.odb.md5: $(pfu_top_DIR)/route_drc.odb flow/pfu_top/eco.tcl flow/lib/timing_eco.tcl $(pfu_top_SETUP) FORCE
+# Then the timing ECO, in a session that reads the SPEF written above, and
+# the last ECO (flow/pfu_top/flat_eco.tcl): it extracts the timing ECO's
+# result, the flat survey reads it with the partitions' routed netlists and
+# SPEF files (short setup paths at SS, then hold at FF, then setup at SS
+# through the points that hold listed, one session a mode), the repair saves
+# the stage and a last session reports the clock pins' slew at TT.
+pfu_top_FLAT_MEMORIES := $(sort $(shell jq -r '.macros[]' designs/pfu_slice.json designs/pfu_log.json))
+pfu_top_FLAT_INPUTS := $(foreach name,$(pfu_top_BLACKBOXES),$(BUILD)/$(name)/final.v \
+  $(foreach corner,ss ff,$(BUILD)/checks/spef/$(name)/final_$(corner).spef)) \
+  $(foreach corner,ss ff,views/droop_thermal_sensor_$(corner).lib)
+pfu_top_flat_survey = MEMORIES="$(pfu_top_FLAT_MEMORIES)" SENSOR=droop_thermal_sensor SENSOR_LIB=views/droop_thermal_sensor_$(1).lib \
+  NETLIST_pfu_top=$(pfu_top_DIR)/reports/flat_eco_input.v SPEF_pfu_top=$(pfu_top_DIR)/reports/flat_eco_input.spef \
+  $(foreach name,$(pfu_top_BLACKBOXES),NETLIST_$(name)=$(BUILD)/$(name)/final.v SPEF_$(name)=$(BUILD)/checks/spef/$(name)/final_$(1).spef) \
+  CORNER=$(1) MODE=$(2) SDC=constraints/pfu_top/$(2).sdc SURVEY=$(3) SURVEY_LIMIT=$(4) \
+  SURVEY_OUTPUT=$(pfu_top_DIR)/reports/flat_survey_$(3)_$(2).txt \
+  SURVEY_INPUTS="$(foreach mode,func shift,$(pfu_top_DIR)/reports/flat_survey_$(5)_$(mode).txt)" \
+  sta -no_init -no_splash -exit -threads 4 flow/pfu_top/flat_survey.tcl > $(pfu_top_DIR)/logs/flat_survey_$(3)_$(2).log 2>&1
+# Both modes of one kind side by side. Each session's closing line is its
+# proof of a whole run: one that stops leaves none, and the stage fails.
+define pfu_top_flat_surveys
+	{ $(call pfu_top_flat_survey,$(1),func,$(2),$(3),$(4)); } & { $(call pfu_top_flat_survey,$(1),shift,$(2),$(3),$(4)); } & wait; \
+	for mode in func shift; do grep "^flat survey:" $(pfu_top_DIR)/logs/flat_survey_$(2)_$$mode.log || \
+	  { tail -20 $(pfu_top_DIR)/logs/flat_survey_$(2)_$$mode.log; exit 1; }; done
+endef
+# The limits are the flat targets and their margins (flow/pfu_top/flat_eco.tcl).
+pfu_top_FLAT_HOLD_LIMIT := 8
+pfu_top_FLAT_SETUP_LIMIT := 13
+
+$(pfu_top_DIR)/route_eco.odb.md5: $(pfu_top_DIR)/route_drc.odb flow/pfu_top/eco.tcl flow/lib/timing_eco.tcl \
+  flow/pfu_top/flat_eco.tcl flow/pfu_top/flat_survey.tcl flow/checks/flat_design.tcl flow/lib/tree.tcl $(pfu_top_SDC) \
+  $(pfu_top_FLAT_INPUTS) $(pfu_top_SETUP) FORCE
 	$(call stamp,)
 
 $(pfu_top_DIR)/route_eco.odb: $(pfu_top_DIR)/route_eco.odb.md5
 	$(pfu_top_ENV) $(OPENROAD) flow/pfu_top/eco.tcl > $(pfu_top_DIR)/logs/timing_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/timing_eco.log; exit 1; }
 	@grep "^timing eco:" $(pfu_top_DIR)/logs/timing_eco.log | head -1
+	mv $@ $(pfu_top_DIR)/timing_eco.odb
+	rm -f $(pfu_top_DIR)/reports/flat_survey_*.txt
+	$(pfu_top_ENV) FLAT_ECO_STEP=extract FLAT_ECO_INPUT=timing_eco $(OPENROAD) flow/pfu_top/flat_eco.tcl \
+	  > $(pfu_top_DIR)/logs/flat_eco_extract.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/flat_eco_extract.log; exit 1; }
+	@grep "^flat eco:" $(pfu_top_DIR)/logs/flat_eco_extract.log
+	$(call pfu_top_flat_surveys,ss,short,$(pfu_top_FLAT_SETUP_LIMIT),none)
+	$(call pfu_top_flat_surveys,ff,hold,$(pfu_top_FLAT_HOLD_LIMIT),short)
+	$(call pfu_top_flat_surveys,ss,setup,$(pfu_top_FLAT_SETUP_LIMIT),hold)
+	$(pfu_top_ENV) FLAT_ECO_STEP=repair FLAT_ECO_INPUT=timing_eco $(OPENROAD) flow/pfu_top/flat_eco.tcl \
+	  > $(pfu_top_DIR)/logs/flat_eco.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/flat_eco.log; exit 1; }
+	@grep "^flat eco:" $(pfu_top_DIR)/logs/flat_eco.log | tail -4
+	$(pfu_top_ENV) FLAT_ECO_STEP=check FLAT_ECO_INPUT=route_eco $(OPENROAD) flow/pfu_top/flat_eco.tcl \
+	  > $(pfu_top_DIR)/logs/flat_eco_check.log 2>&1 || { tail -30 $(pfu_top_DIR)/logs/flat_eco_check.log; exit 1; }
+	@grep "^flat eco:" $(pfu_top_DIR)/logs/flat_eco_check.log
 
 $(pfu_top_DIR)/final.odb.md5: $(pfu_top_DIR)/route_eco.odb flow/lib/finish.tcl flow/lib/ties.tcl $(pfu_top_SETUP) FORCE
 	$(call stamp,)
