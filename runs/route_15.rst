@@ -174,8 +174,12 @@ setup WNS at SS, func       +13.5 ps            -0.1 ps
 ==========================  ==================  ==================
 
 Route-14's failing endpoints were not counted; that build is gone. The
-worst shift hold of route-15 is the removal check of ``hresetn`` at
-``u_reset_control.u_hclk_reset.stage1_reg``. In shift, 1,262 endpoints lie
+worst shift hold of route-15 is ``fault2_record[95]`` into
+``u_slice2/u_ingress.ingress_record[95]_reg`` (+0.7 ps); the removal check
+of ``hresetn`` at ``u_reset_control.u_hclk_reset.stage1_reg``, which heads
+the check's report as the first path group, keeps +42.3 ps. (The first
+version of this record named the removal check as the worst; route-16's
+survey read every endpoint.) In shift, 1,262 endpoints lie
 behind clock gates whose SE is held at 1, through which OpenSTA passes no
 edge; the flat check lists them apart and does not time them, and neither
 does the top's routed repair, which reads the shift constraints with
