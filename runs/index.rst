@@ -458,3 +458,13 @@ tree, no routing).
      - 0
      - 1,282
      - route_15.rst
+   * - route-16
+     - pfu_top
+     - route-15's top with a last routed ECO step (a clock repeater moved, one register moved to a leaf, one hold buffer taken off a slice input, 156 delay buffers from a flat survey), to GDS; 537 hold buffers, 233.88 mW; whole sign-off PASS, recorded; every own check passes: flat setup +10.6 ps at SS, flat hold +5.8 ps at FF in both modes, unit register skew 54.1 ps at SS
+     - +39.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,293
+     - route_16.rst

@@ -29,16 +29,16 @@ pfu_slice,timed_endpoints,28400
 pfu_slice,wire_length_um,176324
 pfu_top,bench_entries_per_cycle,0.5
 pfu_top,bench_records_per_cycle,4
-pfu_top,cell_area_um2,1281.83
+pfu_top,cell_area_um2,1293.13
 pfu_top,core_area_um2,103023
 pfu_top,die_area_um2,104499
 pfu_top,excepted_endpoints,341
 pfu_top,exceptions,18
-pfu_top,hold_slack_ns,0.00685
+pfu_top,hold_slack_ns,0.008103
 pfu_top,max_delays_ns,5
 pfu_top,period_ns,1
 pfu_top,power_mw,233.879
-pfu_top,setup_slack_ns,0.026288
+pfu_top,setup_slack_ns,0.03984
 pfu_top,synth_cells,5393
 pfu_top,timed_endpoints,10619
-pfu_top,wire_length_um,152060
+pfu_top,wire_length_um,152082

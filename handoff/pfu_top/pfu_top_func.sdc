@@ -34,18 +34,18 @@ set_load 5 [all_outputs]
 # COMPUTE-UNIT LINKS
 set link_inputs [get_ports {fault*_valid fault*_record* replay*_ready}]
 set link_outputs [get_ports {fault*_ready replay*_valid replay*_record*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -max 550 $link_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -min 0 $link_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -max 550 $link_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -min 0 $link_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -max 550 $link_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -min 0 $link_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -max 550 $link_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -min 0 $link_outputs
 
 # AXI WRITE PORT
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp*}]
 set axi_outputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_bready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -max 350 $axi_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -min 0 $axi_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -max 350 $axi_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -min 0 $axi_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -max 350 $axi_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -min 0 $axi_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -max 350 $axi_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -min 0 $axi_outputs
 # Entries are 32-byte aligned, so the log ties the address's low five bits
 # low and its view has no arc to them.
 set_case_analysis 0 [get_pins {u_log/axi_awaddr[0] u_log/axi_awaddr[1] u_log/axi_awaddr[2] u_log/axi_awaddr[3] u_log/axi_awaddr[4]}]
@@ -64,10 +64,10 @@ set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave.wdata_q[1]_re
 # edge get the rest.
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -max 100 $scan_clk_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -min 0 $scan_clk_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -max 100 $scan_clk_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_channel.u_station0.main_data[48]_reg/CLK}] -min 0 $scan_clk_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -max 100 $scan_clk_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -min 0 $scan_clk_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -max 100 $scan_clk_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_command_station2.key_q[1]_reg/CLK}] -min 0 $scan_clk_outputs
 set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave.wdata_q[1]_reg/CLK}] -max 200 [get_ports {scan_in[11]}]
 set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave.wdata_q[1]_reg/CLK}] -min 0 [get_ports {scan_in[11]}]
 set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave.wdata_q[1]_reg/CLK}] -max 200 [get_ports {scan_out[11]}]

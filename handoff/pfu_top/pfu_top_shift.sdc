@@ -35,18 +35,18 @@ set_load 5 [all_outputs]
 # COMPUTE-UNIT LINKS
 set link_inputs [get_ports {fault*_valid fault*_record* replay*_ready}]
 set link_outputs [get_ports {fault*_ready replay*_valid replay*_record*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 550 $link_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 $link_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 550 $link_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 $link_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 550 $link_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 $link_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 550 $link_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 $link_outputs
 
 # AXI WRITE PORT
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp*}]
 set axi_outputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_bready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 350 $axi_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 $axi_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 350 $axi_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 $axi_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 350 $axi_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 $axi_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 350 $axi_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 $axi_outputs
 # Entries are 32-byte aligned, so the log ties the address's low five bits
 # low and its view has no arc to them.
 set_case_analysis 0 [get_pins {u_log/axi_awaddr[0] u_log/axi_awaddr[1] u_log/axi_awaddr[2] u_log/axi_awaddr[3] u_log/axi_awaddr[4]}]
@@ -63,10 +63,10 @@ set_output_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_re
 # Chain 11 shifts on hclk and the others on clk. Budgets are 40% of the period.
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 2000 $scan_clk_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 $scan_clk_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 2000 $scan_clk_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 $scan_clk_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 2000 $scan_clk_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 $scan_clk_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 2000 $scan_clk_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 $scan_clk_outputs
 set_input_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_reset.stage1_reg/CLK}] -max 2000 [get_ports {scan_in[11]}]
 set_input_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_reset.stage1_reg/CLK}] -min 0 [get_ports {scan_in[11]}]
 set_output_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_reset.stage1_reg/CLK}] -max 2000 [get_ports {scan_out[11]}]
@@ -75,8 +75,8 @@ set_output_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_re
 # RESETS
 # The synchronizers are bypassed in test mode, so the tester drives both
 # resets as clocked inputs.
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -max 2000 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_entries.count_q[23]_reg/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -max 2000 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_registers.u_count_duplicates.count_q[13]_reg/CLK}] -min 0 [get_ports rst_n]
 set_input_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_reset.stage1_reg/CLK}] -max 2000 [get_ports hresetn]
 set_input_delay -clock hclk -reference_pin [get_pins {u_reset_control.u_hclk_reset.stage1_reg/CLK}] -min 0 [get_ports hresetn]
 # rst_n also reaches the hclk side, through the clk-down flag and its
