@@ -261,11 +261,11 @@ Liberty carries the measured latency at each corner.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion delay (route-15)
+   * - ``clk`` insertion delay (route-16)
      - SS
      - FF
    * - Top registers, mean (final report)
-     - 387.6 ps
+     - 387.5 ps
      - 261.9 ps
    * - Clock pin latency in the block's Liberty view
      - 377.7 ps
@@ -274,11 +274,11 @@ Liberty carries the measured latency at each corner.
      - 379.3 to 395.7 ps
      -
    * - Registers, first, mean and last
-     - 335.9, 389.6, 418.6 ps
-     - 226.7, 267.5, 292.1 ps
+     - 364.7, 389.6, 418.9 ps
+     - 239.7, 267.5, 292.1 ps
    * - Memories, first, mean and last
      - 233.0, 293.8, 330.7 ps
-     - 166.4, 209.4, 230.4 ps
+     - 166.4, 209.4, 230.3 ps
 
 The first row is the routed top's mean arrival over its own registers, from
 which the block's own sign-off counts the port budgets, and the second the
@@ -295,14 +295,15 @@ partition pins in 183 to 196 ps at SS routed, over the 457 um outline, and the
 partitions' trees add 196 to 200 ps behind the pin; the top's own registers
 are then delayed by eight register delay buffers to arrive with them. On
 route-15 the partitions' registers arrive from 8.3 ps before to 8.1 ps after
-the top's mean at SS, and the unit's registers spread over 82.7 ps, from a
-counter of the register block at 335.9 ps. The partitions' fast views give
-each output's earliest clock-to-output path, so the top reads hold on the
-paths that the partitions launch as a flat analysis does; flat hold passes at
-FF in both modes (+4.1 ps in func, +0.7 ps in shift), and flat setup misses by
-0.1 ps at SS on one input path into slice 0 (*Route 15: the writer's move
-rule, one reset register for the AHB slave, AHB pins on the notch and early
-clock-to-output in the fast views*).
+the top's mean at SS (route-16 leaves the partitions' branches as they were),
+and on route-16 the unit's registers spread over 54.1 ps. The partitions' fast
+views give each output's earliest clock-to-output path, so the top reads hold
+on the paths that the partitions launch as a flat analysis does. The top's
+last ECO adds delay at the top where a flat survey of the routed unit found
+hold under 8 ps at FF, mostly ahead of the slices' fault-link pins; flat
+timing then passes with setup +10.6 ps at SS and hold +5.8 ps at FF in both
+modes (*Route 16: the top's last ECO for clock-pin slew, register skew and
+flat margins*).
 
 Each partition keeps this hold margin at FF on paths that start and end at its
 own registers and memories, on its own extraction (route-7). A flat analysis of

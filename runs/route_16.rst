@@ -152,6 +152,9 @@ reference register (``u_command_station2.key_q[1]_reg/CLK``, route-15
 new layout's mean arrival; ``make handoff-sdc`` wrote it before the whole
 run, whose check compared it with the build's copy.
 
+``make handoff`` then wrote its 38 files under ``build/handoff`` (the
+MANIFEST names 75eea8f, with the records of this run not yet committed).
+
 Own checks
 ----------
 

@@ -13,9 +13,27 @@ box. The unit is built in ASAP7 at 1.0 GHz as four hardened coalescing slices
 (`pfu_slice`), one hardened log partition (`pfu_log`) and the top
 (`pfu_top`), with 23 SRAMs.
 
-![Routed top level (run route-14): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
+![Routed top level (run route-16): four slices along the bottom, the log in the upper arm, the sensor at the notch corner](runs/pfu_top_layout.png)
 
-**Route 15 (work towards release 1.1, not released).** Two RTL faults are
+**Route 16 (work towards release 1.1, not released).** A last step of the
+top's routed ECO (`flow/pfu_top/flat_eco.tcl`, `runs/route_16.rst`) mends
+what route-15 left: it moves the clock repeater whose register read 60.446
+ps of slew at TT to the midpoint of its wire, hangs the one register that
+the tree builder left on an upper tree net (50 ps early) on a leaf at the
+median, and, from a flat survey of the routed top with the partitions'
+routed netlists (`flow/pfu_top/flat_survey.tcl`), takes the top's hold
+buffer off the `replay0_ready` input into slice 0 and puts 156 delay buffers
+at the top ahead of the points where flat hold at FF was under 8 ps. On
+route-15's partitions, which were signed off again unchanged, the top gives
+SIGNOFF PASS in a whole `signoff run --record`: setup +39.8 ps at SS, hold
++8.1 ps at FF, worst clock-pin slew 51.9 ps at TT, port skew 34.1 ps, 537
+hold buffers and 233.88 mW. Every own check passes
+(`runs/own_checks_route16.txt`): the unit's register skew at SS is 54.1 ps
+against 70, and flat timing reads setup +10.6 ps at SS and hold +5.8 ps at
+FF in both modes, meeting release 1.1's flat targets of +10 and +5 ps.
+No item stands open: `signoff/pending` is gone.
+
+**Route 15.** Two RTL faults are
 mended (`runs/route_15.rst`): the AXI writer keeps every answered
 fault-buffer entry below PUT while FB_ENABLE is 0, and the AHB slave takes
 `hresetn` from one register, so its flops and gate enables see one
@@ -26,14 +44,13 @@ instead of calling the sign-off installation. `pfu_slice` (the same layout
 as route-14) and `pfu_log` give SIGNOFF PASS in whole `signoff run
 --record`s on their route-15 layouts. The top, rebuilt from synthesis on them, reads setup
 +26.3 ps at SS and hold +6.9 ps at FF in its final report, with 382 hold
-buffers, and draws 233.88 mW. Its whole run passes every check but
-`clocks`, where one register's clock pin reads 60.446 ps of slew at TT
-against 60, so the top is SIGNOFF OPEN and not signed off; the item stands
-in `signoff/pending` with its cause. Of the own checks, flat hold now
-passes in both modes (+4.1 ps in func, +0.7 ps in shift at FF, against
-route-14's -5.2 ps) and misses setup by 0.1 ps at SS on one endpoint, and
-the unit's register skew at SS reads 82.7 ps against 70 (see *Open
-items*).
+buffers, and draws 233.88 mW. Its whole run passed every check but
+`clocks`, where one register's clock pin read 60.446 ps of slew at TT
+against 60, so that top was SIGNOFF OPEN. Of its own checks, flat hold
+passed in both modes (+4.1 ps in func, +0.7 ps in shift at FF, against
+route-14's -5.2 ps) and setup missed by 0.1 ps at SS on one endpoint, and
+the unit's register skew at SS read 82.7 ps against 70; route-16 mends all
+three.
 
 **Route 14 (on the RTL before route-15's repair).** The partitions' clock
 trees are balanced through the clock gates, their memories lead the
@@ -89,20 +106,20 @@ failing test. The planned starting utilizations give these outlines
 | new page to the log | at most 10 cycles | 8, 9 when it waits for the log's slot | bench, `doc/plan.rst` |
 | main clock, log | 1.0 GHz at SS | setup +13.4 ps, hold +7.2 ps (FF), routed and extracted, both modes | route-15 sign-off |
 | main clock, slice | 1.0 GHz at SS | setup +20.3 ps, hold +5.8 ps (FF), routed and extracted, both modes | route-15 sign-off (the same as route-14) |
-| main clock, top | 1.0 GHz at SS | setup +26.3 ps (SS), hold +6.9 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 33.8 ps at SS against 50 ps; the run is OPEN on one clock pin's slew at TT | route-15 sign-off |
+| main clock, top | 1.0 GHz at SS | setup +39.8 ps (SS), hold +8.1 ps (FF), routed and extracted, both modes, with the partitions as their Liberty views; port skew 34.1 ps at SS against 50 ps; clock-pin slew 51.9 ps at TT against 60 | route-16 sign-off |
 | partition clock latency | one target for all partitions | log 219.7 ps, slice 227.7 ps, mean register latency at SS routed (213.6 ps and 195.8 ps behind the clock pin, without the port driver); at the top every partition's registers 1.5 ps before to 3.6 ps after the top's at SS | route-14 views and `make timing-clock`; the top's route fix, route-14 |
 | AXI and AHB on the notch's two inner edges | AXI on the upright edge, AHB on the lower edge | both, 312 AXI pins and 89 AHB, `hclk`, `hresetn` and `irq` pins (`pins_axi`, `pins_ahb`) | `flow/checks/top_floorplan.sh` in `make ci`, route-15 placement |
 | channels between partitions | at most 12 um | 11.34 between slices, 11.79 slices to log | `flow/checks/top_floorplan.sh` |
 | slice starting utilization | 54% | 54.0% | `make place-pfu_slice` |
 | log starting utilization | 52% | 52.0% | `make place-pfu_log` |
-| SLVT share | at most 25% of cells | slice 3.7%, log 2.5%, top 4.7%; 2,868 of the whole unit's 77,869 routed cells (3.7%) | `make timing-slvt`, route-15 |
+| SLVT share | at most 25% of cells | slice 3.7%, log 2.5%, top 4.6%; 2,868 of the whole unit's 78,024 routed cells (3.7%) | `make timing-slvt`, route-16 |
 | static IR drop, partition | 0.5% | slice 0.496%, log 0.380% | route-12 sign-off |
 | static IR drop, top share | 1.5% per rail | worst rail 0.90% (6.32 mV, VSS) on the routed top, with the partitions' own grids and currents; the early run on the route-7 placement read VDD 0.54%, VSS 0.88% | `make ir-final-pfu_top` and sign-off, route-14; route-7 early run |
 | IR drop at the sensor's pins | 1% | VDD_SENSOR 0.00%, VSS 0.90% (6.32 mV) on the routed top; the check fails a sensor drawing 100 times its current (`runs/pfu_top_ir_sensor_bad_input.txt`) | `make ir-final-pfu_top`, route-14 |
 | sensor within 30 um of the notch corner | 30 um | 7.0 um | `doc/plan.rst` |
 | outline | about 2:1, notch 40% by half | 456.9 x 228.7 um (1.998:1), notch 40.0% by 49.9% | `doc/plan.rst` |
-| DRC and LVS | clean | every level's whole run clean (DRC and LVS) on route-15 (slice 36 of 110 windows, log 36 of 81, top 212 of 1,058); route-14's and route-15's layouts were not drawn with `--seed`; over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker (`runs/drc_windows_route12.txt`) | route-15 sign-off; route-12 `--seed` draws |
-| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; the clock reports pass (slice 36.1 ps, log 17.1 ps, unit 49.4 ps at SS; clock pins within 60 ps at TT); flat timing passes setup at +13.5 ps at SS and fails hold by 5.2 ps at FF (`runs/own_checks_route14.txt`); on route-10 all passed | `make own-checks`, route-14 |
+| DRC and LVS | clean | every level's whole run clean (DRC and LVS) on route-16 (the partitions' route-15 layouts: slice 36 of 110 windows, log 36 of 81; top 212 of 1,058); route-14's to route-16's layouts were not drawn with `--seed`; over all draws of route-12's layouts DRC covered 87 of the slice's 110 windows (25 draws) and 80 of the log's 81 (route-11's layout, 20 draws), with no judged marker (`runs/drc_windows_route12.txt`) | route-16 sign-off; route-12 `--seed` draws |
+| flat timing, scan shift, clock insertion and skew | every level | scan shift of all 12 chains passes; the clock reports pass (slice 36.1 ps, log 23.6 ps, unit 54.1 ps at SS; clock pins within 60 ps at TT); flat timing passes, setup +10.6 ps at SS and hold +5.8 ps at FF in both modes (`runs/own_checks_route16.txt`) | `make own-checks`, route-16 |
 
 ### Clock trees and hold buffers (release 1.1 targets)
 
@@ -112,25 +129,25 @@ under route-10's, and ask for flat setup of +10 ps at SS and hold of +5 ps at
 FF, and +5 ps of own hold at FF in each partition. Route-10's figures are
 from `runs/clock_skew_route10.txt` and `runs/hold_power_route10.txt`.
 
-| target | route-10 | route-14 | route-15 | run |
-|---|---|---|---|---|
-| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 17.1 ps | 23.6 ps (sign-off) | `make timing-clock` |
-| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 36.1 ps | 36.1 ps (sign-off) | `make timing-clock` |
-| register skew at SS, flat, 70 ps | 144.6 ps | 49.4 ps | 82.7 ps, not met | `make timing-clock` |
-| hold buffers, `pfu_log`, at most 452 | 905 | 574, not met (392 in a trial) | 534, not met | `make hold-power` |
-| hold buffers, `pfu_slice`, at most 660 | 1,321 | 739, not met (533 in a trial) | 739, not met | `make hold-power` |
-| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 215 | 382 | `make hold-power` |
-| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.64 mW (0.53 mW) | 31.63 mW (0.52 mW) | whole sign-off run |
-| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 49.54 mW (1.83 mW) | 49.54 mW (1.83 mW) | whole sign-off run |
-| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 233.90 mW (1.46 mW) | 233.88 mW (1.44 mW) | whole sign-off run |
-| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.8 ps, log +8.6 ps | slice +5.8 ps, log +7.2 ps | whole sign-off runs |
-| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | +13.5 ps, -5.2 ps, hold not met | -0.1 ps, +4.1 ps, neither met | `make timing-flat` |
-| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 213.6 ps, slice 195.8 ps | log 199.7 ps, slice 195.8 ps | views |
-| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 365.5 to 414.8 ps, 236.0 to 293.1 ps | 335.9 to 418.6 ps, 226.7 to 292.1 ps | `make timing-clock` |
+| target | route-10 | route-14 | route-15 | route-16 | run |
+|---|---|---|---|---|---|
+| register skew at SS, `pfu_log`, 40 ps | 74.1 ps | 17.1 ps | 23.6 ps (sign-off) | 23.6 ps | `make timing-clock` |
+| register skew at SS, `pfu_slice`, 40 ps | 100.3 ps | 36.1 ps | 36.1 ps (sign-off) | 36.1 ps | `make timing-clock` |
+| register skew at SS, flat, 70 ps | 144.6 ps | 49.4 ps | 82.7 ps, not met | 54.1 ps | `make timing-clock` |
+| hold buffers, `pfu_log`, at most 452 | 905 | 574, not met (392 in a trial) | 534, not met | 534, not met | `make hold-power` |
+| hold buffers, `pfu_slice`, at most 660 | 1,321 | 739, not met (533 in a trial) | 739, not met | 739, not met | `make hold-power` |
+| hold buffers, `pfu_top`, at most 1,055 | 2,110 | 215 | 382 | 537 | `make hold-power` |
+| power, `pfu_log`, at most 31.86 mW | 31.86 mW (clock network 0.76 mW) | 31.64 mW (0.53 mW) | 31.63 mW (0.52 mW) | 31.63 mW (0.52 mW) | whole sign-off run |
+| power, `pfu_slice`, at most 49.90 mW | 49.90 mW (2.19 mW) | 49.54 mW (1.83 mW) | 49.54 mW (1.83 mW) | 49.54 mW (1.83 mW) | whole sign-off run |
+| power, `pfu_top`, at most 235.47 mW | 235.47 mW (1.36 mW) | 233.90 mW (1.46 mW) | 233.88 mW (1.44 mW) | 233.88 mW (1.44 mW) | whole sign-off run |
+| own hold at FF, 5 ps | slice +2.7 ps, log +7.0 ps | slice +5.8 ps, log +8.6 ps | slice +5.8 ps, log +7.2 ps | slice +5.8 ps, log +7.2 ps | whole sign-off runs |
+| flat setup +10 ps at SS, hold +5 ps at FF | +1.7 ps, +2.7 ps | +13.5 ps, -5.2 ps, hold not met | -0.1 ps, +4.1 ps, neither met | +10.6 ps, +5.8 ps, both met | `make timing-flat` |
+| partition latency at SS behind the clock pin (one target, 230 ps at the clock stage) | log 180.5 ps, slice 173.3 ps | log 213.6 ps, slice 195.8 ps | log 199.7 ps, slice 195.8 ps | as route-15 | views |
+| the unit's clk insertion at SS and FF | 319.4 to 464.0 ps at SS; skew 114.6 ps at FF | 365.5 to 414.8 ps, 236.0 to 293.1 ps | 335.9 to 418.6 ps, 226.7 to 292.1 ps | 364.7 to 418.9 ps, 239.7 to 292.1 ps | `make timing-clock` |
 
 The hold buffers by cause, the clock network's power and the hold buffers'
-area and leakage of each level are in `runs/hold_power_route15.txt`
-(route-14: `runs/hold_power_route14.txt`, route-10: `runs/hold_power_route10.txt`, route-12:
+area and leakage of each level are in `runs/hold_power_route16.txt`
+(route-15: `runs/hold_power_route15.txt`, route-14: `runs/hold_power_route14.txt`, route-10: `runs/hold_power_route10.txt`, route-12:
 `runs/hold_power_route12.txt`, route-13's top:
 `runs/hold_power_route13.txt`). The routed repair and the top's first
 build on the route-12 partitions are in `runs/route_12.rst`, the top's pin
@@ -160,9 +177,9 @@ from its LEF, and its current from the specification's 2.1 mW (3 mA);
 
 ## Layout pictures
 
-All three levels from run route-15,
-made by `make picture-pfu_top`, `make picture-pfu_slice` and
-`make picture-pfu_log`.
+The partitions from run route-15 and the top from run route-16, made by
+`make picture-pfu_slice`, `make picture-pfu_log` and the commands of
+`make picture-pfu_top`.
 
 ![pfu_slice: the four register files on the left and right edges, the tracker's memory at the bottom](runs/pfu_slice_layout.png)
 
@@ -174,15 +191,13 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
 
 ## Open items
 
-- **Route 15's top.** The whole run is OPEN on `clocks`:
-  `u_channel.u_station3.skid_data[96]_reg/CLK` reads 60.446 ps of slew at
-  TT against 60, alone on a BUFx12f SLVT repeater 71 um away over 18.9 fF of
-  wire, so no swap of the driver helps; an ECO that moves the repeater
-  beside its register is the next step. The own check `timing-clock` fails on
-  the same pin and on the unit's register skew at SS, 82.7 ps against 70,
-  from `u_registers.u_count_faults.count_q[25]` at 335.9 ps, which was not
-  traced further. `make handoff` was not run on route-15; the committed
-  partition views and the top's SDC are route-15's, from the views stage.
+- **Route 16's top.** Its last ECO step reads a flat survey of the layout
+  before it, so its choices rest on that layout; the own checks' flat run on
+  the result shows them to hold (`runs/route_16.rst`). The clock stage still
+  raises a leaf repeater without placing it again, and the tree builder can
+  still leave a register on an upper net; the step mends both on the routed
+  database, and the clock stage was left as it stood, since a change there
+  rebuilds the top from its clock tree. `make handoff` ran on route-16.
 - **Clean checkout.** No clean checkout has yet passed `make signoff` end to
   end. A clean checkout of 03decb5 with an empty build folder and the lock
   beside it ran `make -j3 -k signoff RECORD=--release THREADS=4` in about 5.5
@@ -201,30 +216,25 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   of `route_fix` from one routed top gave the same database
   (`runs/route_14.rst`); the stages after it were not run twice. Since
   route-15 the top's detailed route and routed repair run at 8 threads, and
-  no route-15 stage was run twice. Release 1.0's run had failed flat hold. Every route-10 figure in this README comes
-  from the incremental build, and the row `timing-flat` in `signoff/pending`
-  holds the clean checkout's figure.
-- **Flat timing.** Route-14's own checks read flat hold at FF as WNS -5.2
-  ps and TNS -60.6 ps in func, and WNS -5.2 ps and TNS -270.6 ps in shift
-  (`runs/own_checks_route14.txt`). Their failing endpoints were not counted
-  or kept, and the func paths that were read ran from the
-  `u_queue.out_entry[*]` registers of slices 0 and 3 into the top's
-  `u_channel.u_station*.skid_data` registers; the shift endpoints were not
-  named. The cause found: the slices' fast views gave each output its latest
-  path, 4 to 10 ps after its earliest at FF, so the top's analysis and its
-  routed repair read those paths with too much hold. Route-15's fast views
-  give the earliest path (`runs/route_15.rst`). In shift, OpenSTA passes no
-  clock edge through a clock gate whose SE is held at 1, so the flat check
-  lists the registers behind such gates apart without timing them (1,262
-  endpoints on route-14), and the top's routed repair, which reads the shift
-  constraints with `test_mode` at 1, does not see them either; only the whole
-  sign-off run times them, at the top with the views. On route-15 flat hold
-  passes at +4.1 ps in func and +0.7 ps in shift at FF (the shift worst is
-  the removal check of `hresetn` at the hclk synchronizer), short of the
-  release target of +5 ps, and flat setup misses by 0.1 ps at SS on one
-  endpoint, `replay0_ready` into `u_slice0/u_tracker.out_record[0]`,
-  through a hold buffer at the top and one in the slice
-  (`runs/own_checks_route15.txt`).
+  no route-15 or route-16 stage was run twice; the route-16 step ran once in
+  the build and once, stopped during its detailed route, in a scratch
+  folder. Release 1.0's run had failed flat hold. Every route-10 figure in
+  this README comes from the incremental build. The release run has not been
+  made on route-16's scripts.
+- **Flat timing.** Route-14's flat hold missed by 5.2 ps at FF because the
+  slices' fast views gave each output its latest path, 4 to 10 ps after its
+  earliest; route-15's views give the earliest (`runs/route_15.rst`). On
+  route-16 flat timing passes with setup +10.6 ps at SS and hold +5.8 ps at
+  FF in both modes; the worst hold lies inside the slices, where the top has
+  no point, and paths across a boundary keep +6.0 ps or more
+  (`runs/own_checks_route16.txt`). The top reaches flat hold on the fault
+  links with 131 delay buffers ahead of the slices' pins, which the flat
+  survey of its last ECO placed (`runs/route_16.rst`). In shift, OpenSTA
+  passes no clock edge through a clock gate whose SE is held at 1, so the
+  flat check lists the registers behind such gates apart without timing
+  them (1,262 endpoints), and neither the top's routed repair nor its last
+  ECO sees them; only the whole sign-off run times them, at the top with the
+  views.
 - **Hold buffers.** The top meets its target (215 against 1,055). Five
   attempts (tree-1, tree-2, route-11, route-12 and route-14's leaf buffers,
   in `runs/route_11.rst`, `runs/route_12.rst` and `runs/route_14.rst`)
@@ -249,14 +259,16 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   route-10 flat setup read +1.7 ps at SS from `replay0_ready` into slice
   0's tracker, on route-12 -12.4 ps and on route-13 -22.6 ps on the same
   paths, where the top's hold repair had put two buffers on each input.
-  Route-14's recovery took those out and reads +13.5 ps. Flat hold is held
-  by the views' late clock-to-output delay (above).
+  Route-14's recovery took those out and read +13.5 ps, route-15 -0.1 ps
+  with one top hold buffer there, and route-16, whose last ECO took that
+  buffer off the slice's branch, +10.6 ps.
 - **Clock spread.** On route-10 the slice's registers arrived from 146 to
   246 ps at SS, the log's from 128 to 203 ps and the unit's from 319.4 to
   464.0 ps (`runs/clock_spread.rst`). On route-12 the slice reads 34.4 ps
   and the log 12.7 ps, both under 40, and on route-13 the unit 46.4 ps
   (386.3 to 432.7 ps), under 70. Route-14 reads 36.1, 17.1 and 49.4 ps
-  (365.5 to 414.8 ps).
+  (365.5 to 414.8 ps), route-15 36.1, 23.6 and 82.7 ps (one register 50 ps
+  early), and route-16 36.1, 23.6 and 54.1 ps (364.7 to 418.9 ps).
 - **DRC windows.** The sign-off deck checks a sample of windows per run, a
   draw that `--seed` changes. Route-12's slice was drawn with seeds 1 to
   25, which covered 87 of its 110 windows with no judged marker; the 23
@@ -290,9 +302,11 @@ made by `make picture-pfu_top`, `make picture-pfu_slice` and
   with extracted parasitics loaded.
   The partitions' routed repair (`flow/lib/route_fix.tcl`) repeats the
   legalize, rip-up and detailed-route steps of the top's
-  (`flow/pfu_top/route_fix.tcl`), and the top's hold-buffer removal repeats
+  (`flow/pfu_top/route_fix.tcl`), as does the top's last ECO step
+  (`flow/pfu_top/flat_eco.tcl`, which also repeats the retry loop of
+  `flow/lib/route_eco.tcl` and the buffer insertion of the tree script), and the top's hold-buffer removal repeats
   the load move of the tree script and of its own clock-step removal; changing the shared scripts rebuilds the
-  partitions, so they were left as they stood while route-14 was built.
+  partitions, so they were left as they stood while route-14 to route-16 were built.
 - The partitions rebuild byte-identical databases from a clean checkout
   (route-7 against the release run); their streams differ only in the
   structures' time stamps (KLayout's layout comparison finds them equal).
