@@ -72,7 +72,10 @@ OWN_CHECKS := \
   "$(MAKE) --no-print-directory timing-clock" \
   "$(MAKE) --no-print-directory timing-flat"
 
-own-checks: final-pfu_slice final-pfu_log final-pfu_top
+# The top's IR check reads the partitions' whole runs, so under make -j they
+# end before the checks start: a sub-make of its own would start them a
+# second time beside the first.
+own-checks: final-pfu_slice final-pfu_log final-pfu_top $(pfu_top_PARTITION_SIGNOFF)
 	@mkdir -p $(BUILD)/checks
 	@failed=0; : > $(BUILD)/checks/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
