@@ -180,6 +180,20 @@ cross a boundary keep +6.0 ps or more. The release targets of flat setup
 +10 ps at SS and flat hold +5 ps at FF are met, with 0.6 ps and 0.8 ps to
 spare.
 
+``make signoff``
+----------------
+
+With the pending file gone, ``make -j2 -k signoff RECORD=--record`` on this
+build made the three whole runs again (``pfu_slice`` and ``pfu_log`` 29
+passed each, ``record`` written; ``pfu_top`` 30 passed; all SIGNOFF PASS,
+``runs/signoff.csv`` unchanged) and ``make handoff`` (38 files). Its own
+checks failed on one: under ``-j2`` they started beside the slice's whole
+run, and ``ir-final-pfu_top``'s own sub-make started that run a second time,
+which stopped (``another run is using .../pfu_slice-full``). The Makefile
+now makes the partitions' whole runs prerequisites of ``own-checks``
+(5ca6059), and ``make own-checks`` after it passed every check, with the
+figures above.
+
 Hold buffers and power
 ----------------------
 

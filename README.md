@@ -199,7 +199,10 @@ The partitions from run route-15 and the top from run route-16, made by
   database, and the clock stage was left as it stood, since a change there
   rebuilds the top from its clock tree. `make handoff` ran on route-16.
 - **Clean checkout.** No clean checkout has yet passed `make signoff` end to
-  end. A clean checkout of 03decb5 with an empty build folder and the lock
+  end. On route-16's build, `make -j2 -k signoff RECORD=--record` gave
+  SIGNOFF PASS in all three whole runs and wrote the hand-off, and its own
+  checks, made again alone after a fix to the Makefile's order, all passed
+  (`runs/route_16.rst`). A clean checkout of 03decb5 with an empty build folder and the lock
   beside it ran `make -j3 -k signoff RECORD=--release THREADS=4` in about 5.5
   hours. Its three `signoff run --release` gave SIGNOFF PASS with `lock` and
   `record` passing (top setup +38.2 ps, hold +4.6 ps at FF), and `make
