@@ -34,15 +34,17 @@ written.
   the slice, and without its 9.4 ps at FF that register keeps the top's
   margin. Flat hold through ``hold3417`` reads +15.1 ps into ``u_slice0``
   (shift) and +20.9 ps into the top's registers.
-- Flat hold. At FF, 28 flat endpoints in func and 157 in shift are under
-  8 ps (the target of 5 ps and 3 ps of margin); the worst in shift is
+- Flat hold. At FF, 65 flat endpoints in func and 194 in shift are under
+  8 ps (the target of 5 ps and 3 ps of margin); 37 of each lie inside one
+  partition, and the rest meet the top at 28 and 157 points. The worst in
+  shift is
   ``fault2_record[95]`` into ``u_slice2/u_ingress.ingress_record[95]_reg``
   (+0.7 ps), in func ``u_slice2/u_queue.out_entry[53]`` into
   ``u_channel.u_station2.skid_data[53]_reg`` (+4.1 ps). In shift, the
   input budgets count from a reference register that the flat check reads
   6.5 ps earlier at FF than in func, and the slices' ingress registers take
-  the fault links with no hold buffer of the top's. 37 endpoints lie inside
-  one partition (at least +5.8 ps) and have no point at the top.
+  the fault links with no hold buffer of the top's. The 37 endpoints inside
+  a partition (at least +5.8 ps) have no point at the top.
 
 The step
 --------
@@ -86,8 +88,8 @@ The repair's lines on route-15's database::
 The 156 delay buffers stand ahead of 131 partition pins (``u_slice2`` 78,
 ``u_slice0`` 23, ``u_slice1`` 20, ``u_slice3`` 10, all on the fault links)
 and 25 skid registers of the channel's stations. The flat setup through
-every point was at least 173 ps at SS. The detailed route of the 161 nets
-took one pass to no violation. A trial of the same step in a scratch build
+every point was at least 173 ps at SS. The detailed route of the 161 nets ran once, with no pin-access retry, and
+left no violation. A trial of the same step in a scratch build
 folder, with the buffers named apart, was stopped during its detailed route
 once the build's own run had started.
 
