@@ -347,11 +347,12 @@ AHB-Lite behaviour:
   3'b010 ends with ERROR and has no effect. Address bits 1:0 are ignored.
 - Every other transfer crosses to the clk domain and gets wait states
   (``ahb_hreadyout`` low) while the bridge handshake runs. While the clk domain
-  runs, a read gets 4 to 6 wait states and a write 5 to 6 after an idle cycle. A
-  transfer whose address phase overlaps the data phase of the one before it gets
-  up to 7, and up to 8 where hclk's rising edges coincide with clk's. These
-  figures count each synchronizer as two edges of its clock. Every transfer ends
-  within 16 hclk cycles.
+  runs, a read gets 4 to 6 wait states and a write 5 to 6 after an idle cycle, and
+  up to 7 where hclk's rising edges coincide with clk's. A transfer whose address
+  phase overlaps the data phase of the one before it gets up to 7, and up to 8
+  where hclk's rising edges coincide with clk's. These figures count each
+  synchronizer as two edges of its clock. Every transfer ends within 16 hclk
+  cycles.
 - While the clk domain is in reset, every such transfer ends with ERROR.
 - Unmapped offsets read 0 and ignore writes, with OKAY. Writes to read-only
   registers are ignored, with OKAY. Unused bits read 0.
@@ -548,9 +549,10 @@ Resets
 
 ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Either may be
 asserted alone or together with the other, at any time and for any longer time.
-Each is released through a two-flop synchronizer. The domain's logic takes the
-reset from one register behind it, which samples an assertion at the first edge of
-its clock after the pin falls, so every flop sees the assertion at the same edge.
+Each is released through a synchronizer, two flops for ``rst_n`` and one for
+``hresetn``, and the domain's logic takes the reset from one register behind it,
+which samples an assertion at the first edge of its clock after the pin falls, so
+every flop sees the assertion at the same edge.
 
 .. list-table::
    :header-rows: 1

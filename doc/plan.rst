@@ -826,12 +826,8 @@ sensor is judged by this run first.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that adds this section. Its last changes came
-from gate simulation from random starts, which failed on the AHB slave's state
-while ``hresetn`` was held low from power-up: the reset synchronizer's output is
-now gated by its pin, and the slave finishes an ERROR in reset only while the bus
-waits on its first cycle. From here an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+An RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 The planned starting utilizations (54% in the slice, 52% in the log) give the
 partition outlines, and the top's outline rules give the rest:
