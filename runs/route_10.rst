@@ -242,7 +242,9 @@ pins: VSS 0.90%, VDD_SENSOR 0.00%.
 What was not done
 -----------------
 
-- The release run was not repeated on these scripts.
+- No ``signoff run --release`` was made on this build. A clean checkout of
+  these scripts ran the release's commands (*Clean checkout* below) and
+  failed an own check.
 - The log line ``nets routed again`` of the repair sessions counts only the
   wires that the script took off itself; in rounds 2 and 3 it reads 0,
   although the router ran and every net of the saved database has its wire
@@ -251,6 +253,22 @@ What was not done
   drive or threshold voltage) were not tried.
 - ``runs/drc_windows.csv`` now holds route-10's rows for the top; route-9's
   are in the repository's history.
+
+Clean checkout
+--------------
+
+A clean checkout of 03decb5, route-10's record commit, with an empty build
+folder and the lock beside it ran ``make -j3 -k signoff RECORD=--release
+THREADS=4`` in about 5.5 hours. Its three ``signoff run --release`` gave
+SIGNOFF PASS with ``lock`` and ``record`` passing (top setup +38.2 ps, hold
++4.6 ps at FF), and ``make handoff`` wrote its 38 files, but the own check
+``timing-flat`` failed with setup -3.1 ps (TNS -13.3 ps) at SS in func, from
+``replay1_ready`` into ``u_slice1/u_tracker.out_record[*]``, where this
+record's incremental build reads +1.7 ps. That top's ``route_fix`` ended
+after round 3 where this build's ended after round 4. ``runs/top_repeat.rst``
+gives the likely cause: the clock stage removed dead buffers in an order
+that changed from session to session, so later objects took other database
+ids. Every figure above comes from the incremental build.
 
 Figures in this record come from ``build/pfu_top/logs/route_fix_*.log``,
 ``reports/final_*.txt``, ``build/signoff/pfu_top-full`` and
