@@ -342,11 +342,11 @@ Resets
 ------
 
 The block has one active-low reset pin for each clock. Each is asserted
-asynchronously and released synchronously, through a two-flop ``reset_sync`` on
-its own clock. Behind the synchronizers every flop takes a synchronous reset,
-because the kit's scan flops have none, so each clock must run while its reset is
-low. The minimum lengths count cycles of that clock, and while the clock is
-stopped the block's outputs keep their values.
+asynchronously and released synchronously through ``reset_sync`` on its own
+clock, two flops for ``rst_n`` and one for ``hresetn``. Behind the synchronizers
+every flop takes a synchronous reset, because the kit's scan flops have none, so
+each clock must run while its reset is low. The minimum lengths count cycles of
+that clock, and while the clock is stopped the block's outputs keep their values.
 
 .. list-table::
    :header-rows: 1
